@@ -1,0 +1,510 @@
+.. ==========================================================================
+.. specification.rst   TIEQ equalizer functional specification
+.. ==========================================================================
+
+=====================================
+TIEQ Interleave-Mismatch Equalizer
+=====================================
+
+1 Design
+========
+
+TIEQ removes the gain, skew and bandwidth mismatch of a 64-way time-interleaved
+ADC that samples the cable band directly at 4.25 GS/s. Four 10-bit samples enter
+on every cycle of the 1.0625 GHz core clock ``clk`` (941.176 ps). The ADC phase of
+a sample is its index modulo 64, so the response to be corrected repeats every 16
+cycles. Each of four lanes runs an 8-tap direct-form FIR whose taps are selected by
+the phase of its output sample, and produces a 12-bit corrected sample.
+
+The taps adapt by delayed LMS. The demodulator returns a complex slicer error for
+a sample, with the sample's index and the carrier phase at which it was derotated.
+The block rotates the error back to the ADC domain, multiplies it by the eight
+samples that produced the output, scales it by a power-of-two step size and adds
+the result to the phase's master taps. Rounded taps are then written to the lane
+that uses them. A register ring at 100 MHz (``ring_clk``) sets the step size and
+freeze, loads and reads taps, and reads status counters.
+
+The block is flat, one instance per chip, implemented on ASAP7 and timed at SS,
+0.63 V, 100 C. The top module is ``tieq``. The taps-per-phase parameter is fixed at
+8 (section 9.1).
+
+The direct-form structure, the step size as a shift and the merged multiply-add
+trees follow the critical-path analysis of Meher and Park, *Critical-Path Analysis
+and Low-Complexity Implementation of the LMS Adaptive Algorithm*, IEEE Transactions
+on Circuits and Systems I, sections III and IV. The convergence cost of the
+adaptation delay is discussed there in section II.
+
+2 Units
+=======
+
+The units and their fixed instance names are listed below. Flow scripts find
+macros and logic by these names.
+
+=======================  ==========================  ===========================
+Unit                     Module                      Instance
+=======================  ==========================  ===========================
+Sample front end         ``tieq_front_end``          ``u_front_end``
+Sample history           ``tieq_history``            ``u_front_end/u_history``
+FIR lane (x4)            ``tieq_fir_lane``           ``u_lane0`` .. ``u_lane3``
+Tap bank                 ``tieq_tap_bank``           ``u_laneN/u_bank``
+Product tree             ``tieq_product_tree``       ``u_laneN/u_tree``
+Error mapper             ``tieq_error_mapper``       ``u_error_mapper``
+Carrier table            ``tieq_carrier_table``      ``u_error_mapper/u_carrier``
+Update engine            ``tieq_update_engine``      ``u_update_engine``
+Register ring            ``tieq_register_ring``      ``u_register_ring``
+Control crossing         ``tieq_control_crossing``   ``u_control_crossing``
+=======================  ==========================  ===========================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only
+through the wrappers ``tieq_ram_1r1w``, ``tieq_ram_1rw``, ``tieq_clock_gate``,
+``tieq_synchronizer`` and ``tieq_reset_synchronizer``. The macro instance inside a
+RAM wrapper is ``u_macro``.
+
+3 Number formats
+================
+
+All arithmetic is two's complement. Rounding adds half an output LSB and
+truncates toward minus infinity (round half up). Saturation clamps to the most
+negative and most positive codes of the output width.
+
+=====================  ====  ==============================================
+Quantity               Bits  Format
+=====================  ====  ==============================================
+ADC sample ``x``       10    signed integer
+Bank tap ``b``         11    signed, 9 fractional bits (unit tap = 512)
+Master tap ``m``       16    signed, 14 fractional bits (unit tap = 16384)
+Corrected sample       12    signed, 1 fractional bit
+Slicer error part      10    signed
+Carrier phase          10    unsigned, 2 pi / 1024 per step
+Rotated error ``e``    12    signed
+Sample index           16    unsigned, wraps
+Word index             14    unsigned, wraps (sample index bits 15:2)
+Step size ``k``        4     unsigned shift, 0 to 15
+=====================  ====  ==============================================
+
+4 Sample path
+=============
+
+4.1 Word and sample indices
+---------------------------
+
+A word is the four samples taken in one cycle. Sample ``4w+j`` of word ``w`` is in
+``adc_data[10j+9:10j]``. A word is accepted when ``adc_valid`` is high in the port
+register, the front end is aligned and the core is out of reset with its tap
+initialization finished. Only accepted words advance the word index, the delay
+line and the history. A cycle with ``adc_valid`` low carries no word, and the
+corresponding output cycle has ``eq_valid`` low.
+
+Alignment gives the indices a fixed relation to the sub-ADCs. After a core reset,
+and once tap initialization has finished, the front end waits for a word taken
+with both ``adc_valid`` and ``adc_sync`` high. That word is accepted with word
+index 0, so its sample ``j`` has sample index ``j`` and ADC phase ``j``. Later
+words count on from it. ``adc_sync`` is ignored from then until the next core
+reset. Samples of words before word 0 read as zero wherever the FIR or an update
+needs them.
+
+4.2 Filter
+----------
+
+The corrected sample with index ``i`` is
+
+.. code-block:: text
+
+   p      = i mod 64
+   acc    = sum over t = 0..7 of b[p][t] * x[i - t]          (24-bit signed)
+   y[i]   = sat12((acc + 128) >> 8)
+
+``b[p][t]`` are the bank taps of phase ``p`` in use for the word that holds ``i``
+(section 5.6). With the unit tap at index 3 after initialization, ``y[i]`` equals
+``x[i-3]`` with one fractional bit, so the filter delays the signal by three
+samples. Lane ``j`` computes the samples with ``i mod 4 = j``, so it uses phases
+``p = 4q + j`` with lane phase ``q = w mod 16``. All four lanes use the same lane
+phase in a cycle.
+
+4.3 Pipeline
+------------
+
+Edges count from the edge that takes the word into the port register (edge 1).
+
+=====  ===================================================================
+Edge   Action
+=====  ===================================================================
+1      port register takes ``adc_valid``, ``adc_sync``, ``adc_data``
+2      distribution registers hold each lane's 8 samples; bank read address
+       ``{set pointer, lane phase}`` is taken by the bank macros
+3      operand registers hold 8 samples and 8 taps in each lane
+4      Booth partial products compressed to carry-save form
+5      final compression and 24-bit carry-propagate add
+6      round, saturate; output register drives ``eq_valid``, ``eq_index``,
+       ``eq_data``
+=====  ===================================================================
+
+The latency from the ADC port to the corrected output is therefore 5 cycles
+(edge 1 to edge 6), within the specification's bound of 7. Throughput is one word,
+4 samples, per cycle without stalls.
+
+4.4 History
+-----------
+
+Every accepted word is held for 8 cycles in a free-running flop pipeline and
+written into the history at edge 10 of its sample pipeline (9 edges after its
+port register edge). Word ``w`` is stored in macro ``w[0]`` (0 even, 1 odd) at
+address ``w[7:1]``, so the history holds the newest 256 words. Bits 39:0 of a
+history entry hold the word with sample ``j`` at bits ``10j+9:10j``.
+
+5 Adaptation
+============
+
+5.1 Error link
+--------------
+
+An error is taken on an edge where ``err_valid`` and ``err_ready`` are both high
+(edge 1 of the error pipeline). It carries ``err_i``, ``err_q`` (the slicer error,
+decision minus received value), ``err_index`` (the sample index ``i`` of the
+output sample it belongs to) and ``err_phase`` (carrier phase ``phi``). While
+adaptation is enabled the error is written into the 64-entry error FIFO on edge 2.
+While adaptation is frozen it is discarded there (section 6.5).
+
+``err_ready`` is registered. It is low during a core reset, during tap
+initialization and while the FIFO, counting errors on their way into it, holds
+61 or more entries. An error is never lost for lack of room.
+
+5.2 History check
+-----------------
+
+The update for an error reads history words ``w-2`` and ``w-1`` on its first
+master-read edge ``S`` and word ``w`` on edge ``S+1``, where ``w = err_index[15:2]``.
+The check is made in the cycle before ``S``, against ``h``, the word index of the
+newest word written into the history on or before the edge that starts that
+cycle. The error is applied only if both hold:
+
+* the history has been filled since the last core reset, meaning that words 0 to
+  255 have all been written into it;
+* ``(h - w) mod 16384`` is at most 252.
+
+The lower end (``h - w >= 0``) ensures that word ``w`` is in the history when it is
+read. The upper end ensures that word ``w-2`` is not overwritten by word ``w+254``
+before it is read: that word is written at least one edge after ``h``'s, so the
+read at ``S`` sees ``w-2`` when ``h <= w + 252``.
+
+An error that fails the check is dropped, counted in ``DROPPED``, and the next
+error is examined in the next cycle. A drop uses no master-tap slot.
+
+For continuous ADC words, let ``D`` be the decision latency in cycles, from the
+edge that drives sample ``i`` on ``eq_*`` (edge 6 of its word) to the edge that
+takes its error into the error port register, and ``q`` the cycles that the error
+waits in the FIFO beyond the minimum. Then ``S = A + 5 + D + 3 + q`` for port edge
+``A`` of word ``w``, and ``h = w + D + q - 2`` in the cycle before ``S``. The error is
+applied when ``2 <= D + q <= 254``. At the specification's decision latency of 1,000
+samples (``D = 250`` cycles) an error can wait up to 4 cycles. The filled condition
+also rejects every error that arrives within 264 cycles of word 0, so errors for
+samples from before a core reset cannot update the new taps, and no window on
+the index needs to be kept after that.
+
+5.3 Rotation
+------------
+
+.. code-block:: text
+
+   C(phi) = round(511 * cos(2 pi phi / 1024))       (10-bit signed table)
+   S(phi) = round(511 * sin(2 pi phi / 1024))
+   e      = sat12((err_i * C - err_q * S + 128) >> 8)
+
+``round`` is to the nearest integer; no table entry is a tie. The table is held in
+``tieq_carrier_table``, generated by ``scripts/gen_carrier_table.py`` from one
+quarter wave.
+
+5.4 Tap update
+--------------
+
+For an error with index ``i``, phase ``p = i mod 64``, rotated error ``e`` and step
+size ``k``, each master tap of phase ``p`` is updated as
+
+.. code-block:: text
+
+   d[t]     = (e * x[i - t] + 2^(k + 7)) >> (k + 8)      for t = 0..7
+   m'[p][t] = sat16(m[p][t] + d[t])
+   b'[p][t] = sat11((m'[p][t] + 16) >> 5)
+
+``e * x`` is a 22-bit signed product. A master tap of +32,767 rounds to +1,024 and
+saturates to +1,023 in the bank, so the tap sign never flips. The updates of one
+phase take effect in the order in which their errors were taken.
+
+5.5 Master taps and the update schedule
+---------------------------------------
+
+The master taps are held in one 128 x 64 single-port macro. Address ``{p, half}``
+holds taps ``4*half`` to ``4*half+3`` of phase ``p``, tap ``4*half+j`` in bits
+``16j+15:16j``. The macro allows one access, read or write, per cycle.
+
+An update takes four accesses: reads of half 0 and half 1 on edges ``S`` and ``S+1``,
+and writes of half 0 and half 1 once its new taps are ready. The schedule is:
+
+1. In each cycle the oldest error in the FIFO, if it was taken two or more edges
+   ago, is examined. If it fails the history check it is dropped at the next
+   edge. If it passes, its update starts at the next edge ``S`` provided that
+   ``S`` is at least 4 edges after the previous update's ``S``, adaptation is not
+   frozen and no ring tap write is in progress. Otherwise it waits and is
+   examined again in the next cycle.
+2. The write of half 0 takes the first edge at or after ``S+5`` that carries no
+   update read, and the write of half 1 the next such edge after it. Writes are
+   always done within ``S+8``.
+3. When an update reads a half of a phase before its predecessor, if that is an
+   update of the same phase, has written the same half, it adds its increments
+   to the predecessor's new taps instead of the value read. With starts at least
+   4 edges apart only the immediate predecessor can be pending.
+4. A ring tap read takes an edge on which no update starts or reads and every
+   update that has started has done both writes. It waits for as long as that
+   takes and never delays an update.
+
+With one error every 4 cycles the macro is busy on every edge, which gives the
+maximum rate of 265.6 M updates/s, against the 265 M updates/s required.
+
+5.6 Bank write and set pointers
+-------------------------------
+
+Each lane's bank holds two sets of taps for each of its 16 lane phases, in two
+32 x 46 macros at address ``{set, lane phase}``: macro 0 holds taps 0 to 3 and
+macro 1 taps 4 to 7, tap ``4c+j`` in bits ``11j+10:11j`` of macro ``c``. Bits 45:44
+are written as zero. Each lane phase has a set pointer that selects the set read
+by the filter.
+
+An update's eight new bank taps go on the central write bus at edge ``S+5``, into
+the lane-side bus register at ``S+6``, and are written into the inactive set of the
+phase at edge ``S+7``. The set pointer flips on the same edge. The filter reads
+address ``{pointer, q}`` at edge 2 of a word, so it never reads the address being
+written, and a phase changes all its taps at once. An ADC word whose port
+register edge is ``S+7`` or later uses the new taps.
+
+5.7 Loop latency
+----------------
+
+With an empty FIFO and an idle engine an error follows the edges below, counted
+from the error port register edge (edge 1).
+
+=====  =================================================================
+Edge   Action
+=====  =================================================================
+1      port register
+2      FIFO write
+3      FIFO read
+4      master read, half 0; history reads of words ``w-2``, ``w-1``;
+       carrier table
+5      master read, half 1; history read of word ``w``
+6      rotated error
+7      eight products ``e * x[i-t]``, shift and round
+8      16-bit master add with forwarding, saturate
+9      bank taps rounded and saturated onto the central write bus
+10     lane-side write-bus register
+11     bank write and set-pointer flip (``S+7``)
+12     filter bank read with the new pointer
+13     operand register holds the new taps
+=====  =================================================================
+
+An error therefore reaches the taps in use 12 cycles after its port register
+edge, within the specification's bound of 14.
+
+5.8 Tap initialization
+----------------------
+
+When the core leaves reset, the engine writes every master word, with tap 3 of
+every phase set to 16384 and all other taps 0, and writes set 0 of every lane
+phase of every bank with tap 3 set to 512 and all other taps 0. All set pointers
+are cleared to select set 0. Initialization ends within 140 cycles of the release
+of the core reset. ``eq_valid`` and ``err_ready`` stay low until it ends.
+
+5.9 Ring tap access
+-------------------
+
+The ring addresses one master tap by phase and tap index.
+
+* A tap read returns the 16-bit master tap. It uses a free macro edge as in
+  section 5.5. While adaptation runs, the value returned is the tap either before
+  or after any update of that phase that is in progress; the order is free.
+* A tap write is accepted only while adaptation is frozen and the engine is idle
+  (no update between its first read and its bank write). It reads both halves of
+  the phase, replaces the addressed tap, writes that half back and writes the
+  phase's eight rounded taps into the inactive bank set with a pointer flip,
+  through the same write path as an update. A write that is not accepted ends
+  with an error status and changes nothing.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+=============  ==========  ===========  ==========  ===================================
+Clock          Port        Functional   Scan shift  Domain
+=============  ==========  ===========  ==========  ===================================
+``clk``        ``clk``     941.176 ps   5.0 ns      everything except the ring node
+``ring_clk``   ``ring_clk`` 10.0 ns     5.0 ns      ring node, ring side of the crossing
+=============  ==========  ===========  ==========  ===================================
+
+The clocks are asynchronous to each other. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps on both, in both modes.
+
+6.2 Reset synchronizers
+-----------------------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+asserted low, asynchronously, and each passes through a three-stage reset
+synchronizer on assertion and on release, since the kit's scan flops have no
+asynchronous reset. Stage 1 feeds only stage 2. ``err_ready`` and
+``ring_out_valid`` are cleared from stage 2, and all other logic of the domain is
+reset from stage 3, one edge later. So the port can take no transfer on the edge
+where its logic enters reset, and a metastable first stage has resolved before
+either reader sees it. When ``test_mode`` is high the reset ports drive both
+outputs directly.
+
+6.3 Core reset alone
+--------------------
+
+A core reset empties the FIFO, clears the counters, the set pointers, the history
+fill state and the alignment, and then runs tap initialization (section 5.8).
+The core's copies of the ring settings return to their reset values (frozen,
+``k = 8``) until the ring delivers its registers again. The "core ready" level,
+high when the core is out of reset and initialization has ended, falls at once
+and stays low for at least 128 core cycles. A tap access that the ring node has
+outstanding when it sees core ready low ends with an error status (section 6.6).
+After the reset, errors are dropped until the history is filled (section 5.2).
+
+6.4 Ring reset alone
+--------------------
+
+A ring reset returns the ring registers to their reset values, which freeze
+adaptation, clears the ring's refusal counter and holds ``ring_out_valid`` low.
+The core keeps filtering and adapting until the frozen setting reaches it,
+within 1 us. A tap access already taken by the core completes there and its
+response is discarded. After the reset the ring node ignores ``ring_in_*`` until it
+has seen ``ring_in_valid`` low for one cycle.
+
+6.5 Freeze
+----------
+
+Adaptation is frozen while the core's copy of ``CONTROL.FREEZE`` is 1. While frozen,
+``err_ready`` stays high (outside reset and initialization), and every error taken
+is discarded and counted in ``DISCARDED``. When a freeze takes effect, no new
+update starts, the update in progress completes, and every error in the FIFO is
+discarded and counted in ``DISCARDED``. When adaptation is enabled again, updates
+start from the next error taken, so an unfreeze under full traffic resumes
+updates within 4 cycles of the first error taken after it.
+
+6.6 Control crossing
+--------------------
+
+Two handshakes and one level cross between the domains.
+
+* Settings and status. The ring side holds ``{FREEZE, STEP}`` stable and toggles
+  a request. The core side, on seeing the toggle through a synchronizer, takes the
+  settings, captures its counters and status into a holding register and toggles
+  an acknowledge. The ring side, on seeing that toggle, takes the holding register
+  into its own status copies and toggles the request again. The exchange runs
+  continuously, so settings reach the core and status reaches the ring within
+  about 50 ns.
+* Tap access. A four-phase handshake. The ring side holds the command, phase, tap
+  and data stable and raises a request. The core performs the access, holds the
+  result stable and raises an acknowledge. The ring side takes the result and
+  lowers the request, and the core then lowers the acknowledge. A new access
+  starts only when core ready is high and both request and acknowledge are low.
+  If core ready falls while the request is high, the ring side ends the access
+  with an error status and lowers the request at once.
+* Core ready, a level synchronized into the ring domain.
+
+Every signal that crosses is either a synchronized toggle or level, or data that
+is held stable from before its qualifying toggle or level changes until after it
+has been taken.
+
+6.7 Modes and scan
+------------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1
+by case analysis and both clocks run at 200 MHz. Every flop is a scan flop on one
+of 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``). A chain holds at most 250
+flops and never mixes clock domains, so it needs no lockup latch. Clock gates are
+the kit's ICG cells, with the test enable driven by ``scan_en``. The RTL carries the
+scan ports with ``scan_out`` tied low. Chains are stitched after placement.
+
+7 Floorplan
+===========
+
+The outline is a 5:1 rectangle. ADC data enters along the south edge and
+corrected samples and the error link leave and enter along the north edge. The
+ring and both clocks enter on the west edge, and the scan ports on the east edge.
+Signals route on M1 to M7, and M8 and M9 carry power.
+
+From west to east the core holds the register ring and the crossing, lanes 0 and
+1, a central column, and lanes 2 and 3. The two history macros stand flush with
+the south edge under the front end. The error FIFO and the master-tap macro stand
+flush with the north edge, each in an x range of its own beside the error mapper
+and the update engine, because the history (33.6 um) and the FIFO (28.0 um)
+together exceed the core height. Each lane's two bank macros stand on the lane's
+side nearest the column. Macros keep orientation R0 or MY with their pins, all on
+one M4 edge, toward their logic. Channels between macros are kept free of cells
+by soft blockages.
+
+8 Power
+=======
+
+The grid has M1 and M2 followpins, M5 to M7 straps, and a mesh of M8 and M9 whose
+straps are the block's supply pins. Macros connect through their M4 pins by M5
+straps over them. Static IR drop is limited to 3% per rail, with the supply fed
+at the chip's bump points on M9 at a 50 um pitch. SRAM power for the analysis is
+3 mW per 32 x 46 macro and 6 mW for each other macro.
+
+9 Sizes and margins
+===================
+
+9.1 Size
+--------
+
+Taps per phase may be set from 6 to 8. The trial synthesis at 8 taps lies below
+the planned 48,000 cells (section 9.5 and runs/), so the parameter stays at 8 and
+the planned size is corrected to the synthesized figure.
+
+9.2 Macro count and use
+-----------------------
+
+=========================  =====  =======================  =========================
+Memory                     Count  Kit macro                Bits used
+=========================  =====  =======================  =========================
+Sample history             2      ``fakeregfile_128x64``   40 of 64, 256 words
+Lane tap bank              8      ``fakeregfile_32x46``    44 of 46, 2 sets x 16
+Error FIFO                 1      ``fakeregfile_64x64``    46 of 64, 64 entries
+Master taps                1      ``fakeram7_128x64``      64 of 64, 128 words
+=========================  =====  =======================  =========================
+
+The macros' Liberty is typical only. Their paths carry a 10% derate, and figures
+that rest on them are estimates.
+
+9.3 History depth
+-----------------
+
+At ``D = 250`` cycles the newest word needed by an error is ``D - 2 = 248`` words
+behind the newest written word when the error is checked, and the oldest is 250
+behind. The history holds 256 words, of which 253 can be read safely (section 5.2),
+which leaves 4 cycles of queueing at the full decision latency.
+
+9.4 FIFO depth and rate
+-----------------------
+
+Updates start at most every 4 cycles, so errors at the full rate never queue for
+more than the start spacing unless they arrive in bursts. The 64-entry FIFO
+absorbs a burst of 60 errors. The ``err_ready`` threshold of 61 leaves room for the
+error in the port register, the one being written and the one taken on the edge
+where the registered ``err_ready`` falls.
+
+9.5 Timing margins
+------------------
+
+At SS a cycle of 941 ps leaves about 765 ps for logic after 28 ps of uncertainty,
+5% OCV, clock-to-output and setup. A 10 x 11 radix-4 Booth product has 6 partial
+products, and a lane's eight products make 48 rows of up to 24 bits, which a
+carry-save tree reduces to two rows in about 8 full-adder levels. That needs two
+stages, split at the carry-save form. The frozen design keeps at least 25 ps of
+setup slack at SS on those stages and at most 29% SLVT cells (the specification's
+limit is 32%), because the kit update costs both.
+
+Macro read data arrives about 240 ps after the clock (218 ps and the 10% derate),
+so every macro output is registered before further logic, except the FIFO head,
+which feeds the history check and the master-read address in the same cycle.

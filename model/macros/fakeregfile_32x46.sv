@@ -1,0 +1,32 @@
+// ============================================================================
+// fakeregfile_32x46.sv   behavioral model of the 32 x 46 register file
+// ============================================================================
+
+module fakeregfile_32x46 (
+    output logic [45:0] rdata_out,
+    input  logic [4:0]  raddr_in,
+    input  logic        ren_in,
+    input  logic [45:0] wdata_in,
+    input  logic [4:0]  waddr_in,
+    input  logic        wen_in,
+    input  logic [45:0] wmask_in,
+    input  logic        rclk,
+    input  logic        wclk
+);
+
+    logic [45:0] memory [0:31];
+
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+        end
+    end
+
+    // read data holds while ren_in is low
+    always_ff @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= memory[raddr_in];
+        end
+    end
+
+endmodule

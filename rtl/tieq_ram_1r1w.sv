@@ -1,0 +1,68 @@
+// ============================================================================
+// tieq_ram_1r1w.sv   one-read one-write register file wrapper
+// ============================================================================
+
+module tieq_ram_1r1w #(
+    parameter int WORDS = 32,
+    parameter int BITS  = 46
+) (
+    input  logic                     clk,
+    input  logic                     read_enable,
+    input  logic [$clog2(WORDS)-1:0] read_address,
+    output logic [BITS-1:0]          read_data,
+    input  logic                     write_enable,
+    input  logic [$clog2(WORDS)-1:0] write_address,
+    input  logic [BITS-1:0]          write_data
+);
+
+    localparam int MACRO_BITS = (WORDS == 32) ? 46 : 64;
+
+    logic [MACRO_BITS-1:0] macro_read_data;
+    logic [MACRO_BITS-1:0] macro_write_data;
+    logic [MACRO_BITS-1:0] macro_write_mask;
+
+    assign macro_write_data = MACRO_BITS'(write_data);
+    assign macro_write_mask = {MACRO_BITS{1'b1}};
+    assign read_data = macro_read_data[BITS-1:0];
+
+    generate
+        if (WORDS == 32 && BITS <= 46) begin : g_32x46
+            fakeregfile_32x46 u_macro (
+                .rdata_out (macro_read_data),
+                .raddr_in  (read_address),
+                .ren_in    (read_enable),
+                .wdata_in  (macro_write_data),
+                .waddr_in  (write_address),
+                .wen_in    (write_enable),
+                .wmask_in  (macro_write_mask),
+                .rclk      (clk),
+                .wclk      (clk)
+            );
+        end else if (WORDS == 64 && BITS <= 64) begin : g_64x64
+            fakeregfile_64x64 u_macro (
+                .rdata_out (macro_read_data),
+                .raddr_in  (read_address),
+                .ren_in    (read_enable),
+                .wdata_in  (macro_write_data),
+                .waddr_in  (write_address),
+                .wen_in    (write_enable),
+                .wmask_in  (macro_write_mask),
+                .rclk      (clk),
+                .wclk      (clk)
+            );
+        end else if (WORDS == 128 && BITS <= 64) begin : g_128x64
+            fakeregfile_128x64 u_macro (
+                .rdata_out (macro_read_data),
+                .raddr_in  (read_address),
+                .ren_in    (read_enable),
+                .wdata_in  (macro_write_data),
+                .waddr_in  (write_address),
+                .wen_in    (write_enable),
+                .wmask_in  (macro_write_mask),
+                .rclk      (clk),
+                .wclk      (clk)
+            );
+        end
+    endgenerate
+
+endmodule
