@@ -194,10 +194,11 @@ below.
 ==================================  =================================================
 Case                                Outcome
 ==================================  =================================================
-Tap read and update on the          The update always goes first. The read waits for
-master-tap macro                    a free edge and returns the tap before or after
-                                    an update of that phase in progress; the order
-                                    is free. It never delays an update.
+Tap read and update on the          The update goes first. The read waits for a free
+master-tap macro                    edge and returns the tap before or after an
+                                    update of that phase in progress; the order is
+                                    free. After 32 cycles of waiting it delays the
+                                    next update start by one cycle, once.
 Tap write while adaptation runs     Refused with ``ERROR``; nothing changes.
 Tap write while frozen but with     Refused with ``ERROR`` (the engine is not idle).
 an update still in progress
@@ -220,7 +221,7 @@ Core reset during a tap access      The access ends with ``ERROR``. A write that
                                     initialization.
 Ring reset during a tap access      The core completes the access and the response
                                     is discarded. The ring node starts no new access
-                                    until the acknowledge is low.
+                                    until the core's busy level is low.
 ``CONTROL`` written while an        The new settings reach the core with the next
 exchange is under way               exchange.
 ==================================  =================================================

@@ -146,9 +146,10 @@ The latency from the ADC port to the corrected output is therefore 5 cycles
 4.4 History
 -----------
 
-Every accepted word is held for 8 cycles in a free-running flop pipeline and
-written into the history at edge 10 of its sample pipeline (9 edges after its
-port register edge). Word ``w`` is stored in macro ``w[0]`` (0 even, 1 odd) at
+Every accepted word is held for 12 cycles in a free-running flop pipeline and
+written into the history at edge 14 of its sample pipeline (13 edges after its
+port register edge). A cycle without a word writes nothing, so the history holds
+only accepted words and the write edge of a word never moves. Word ``w`` is stored in macro ``w[0]`` (0 even, 1 odd) at
 address ``w[7:1]``, so the history holds the newest 256 words. Bits 39:0 of a
 history entry hold the word with sample ``j`` at bits ``10j+9:10j``.
 
@@ -194,12 +195,20 @@ For continuous ADC words, let ``D`` be the decision latency in cycles, from the
 edge that drives sample ``i`` on ``eq_*`` (edge 6 of its word) to the edge that
 takes its error into the error port register, and ``q`` the cycles that the error
 waits in the FIFO beyond the minimum. Then ``S = A + 5 + D + 3 + q`` for port edge
-``A`` of word ``w``, and ``h = w + D + q - 2`` in the cycle before ``S``. The error is
-applied when ``2 <= D + q <= 254``. At the specification's decision latency of 1,000
-samples (``D = 250`` cycles) an error can wait up to 4 cycles. The filled condition
-also rejects every error that arrives within 264 cycles of word 0, so errors for
+``A`` of word ``w``, and ``h = w + D + q - 6`` in the cycle before ``S``. The error is
+applied when ``6 <= D + q <= 258``. At the specification's decision latency of 1,000
+samples (``D = 250`` cycles) an error can wait up to 8 cycles, so a burst of three
+errors on consecutive cycles is still applied in full. The filled condition also
+rejects every error that arrives within 268 cycles of word 0, so errors for
 samples from before a core reset cannot update the new taps, and no window on
 the index needs to be kept after that.
+
+As an example, let word ``w = 1000`` enter the port register at edge 5000, with
+continuous words. It is written into the history at edge 5013, and word 1252 at
+edge 5265. An error for sample 4003 (``w = 1000``) checked in the cycle that
+starts at edge 5265 sees ``h = 1252`` and passes with ``h - w = 252``. Its update
+reads words 998 and 999 at edge 5266, one edge before word 1254 overwrites word
+998 at edge 5267. Checked one cycle later it sees ``h = 1253`` and is dropped.
 
 5.3 Rotation
 ------------
@@ -253,9 +262,11 @@ and writes of half 0 and half 1 once its new taps are ready. The schedule is:
    update of the same phase, has written the same half, it adds its increments
    to the predecessor's new taps instead of the value read. With starts at least
    4 edges apart only the immediate predecessor can be pending.
-4. A ring tap read takes an edge on which no update starts or reads and every
-   update that has started has done both writes. It waits for as long as that
-   takes and never delays an update.
+4. A ring tap read takes an edge that carries no update read or write. Once a
+   ring tap read has waited 32 cycles, the next update starts at least 5 edges
+   after the previous one, once. The edge before that start is then free, so a
+   ring tap read waits at most about 40 cycles and delays one update by at most
+   one cycle.
 
 With one error every 4 cycles the macro is busy on every edge, which gives the
 maximum rate of 265.6 M updates/s, against the 265 M updates/s required.
@@ -302,7 +313,10 @@ Edge   Action
 =====  =================================================================
 
 An error therefore reaches the taps in use 12 cycles after its port register
-edge, within the specification's bound of 14.
+edge, within the specification's bound of 14. "In use" means that every word of
+that phase whose port register edge is ``E+10`` or later, for error port edge
+``E``, is filtered with the new taps. Whether such a word comes at once depends on
+the phase, which repeats every 16 words.
 
 5.8 Tap initialization
 ----------------------
@@ -321,6 +335,8 @@ The ring addresses one master tap by phase and tap index.
 * A tap read returns the 16-bit master tap. It uses a free macro edge as in
   section 5.5. While adaptation runs, the value returned is the tap either before
   or after any update of that phase that is in progress; the order is free.
+  Tap accesses cannot meet tap initialization, because the ring refuses them
+  while core ready is low.
 * A tap write is accepted only while adaptation is frozen and the engine is idle
   (no update between its first read and its bank write). It reads both halves of
   the phase, replaces the addressed tap, writes that half back and writes the
@@ -355,7 +371,9 @@ asynchronous reset. Stage 1 feeds only stage 2. ``err_ready`` and
 reset from stage 3, one edge later. So the port can take no transfer on the edge
 where its logic enters reset, and a metastable first stage has resolved before
 either reader sees it. When ``test_mode`` is high the reset ports drive both
-outputs directly.
+outputs directly. Each reset must be held low for at least 4 cycles of its
+domain's clock. The domain leaves reset 3 edges (one more if the first stage
+resolves late) after the reset port rises.
 
 6.3 Core reset alone
 --------------------
@@ -403,12 +421,15 @@ Two handshakes and one level cross between the domains.
   continuously, so settings reach the core and status reaches the ring within
   about 50 ns.
 * Tap access. A four-phase handshake. The ring side holds the command, phase, tap
-  and data stable and raises a request. The core performs the access, holds the
-  result stable and raises an acknowledge. The ring side takes the result and
-  lowers the request, and the core then lowers the acknowledge. A new access
-  starts only when core ready is high and both request and acknowledge are low.
-  If core ready falls while the request is high, the ring side ends the access
-  with an error status and lowers the request at once.
+  and data stable and raises a request. The core side raises a busy level when it
+  takes the request, performs the access, holds the result stable and raises an
+  acknowledge. The ring side takes the result and lowers the request, and the
+  core then lowers the acknowledge and busy. A new access starts only when core
+  ready is high, the request is low and the synchronized busy level is low, so an
+  access that the core took before a ring reset is never answered to a later
+  request. After its own reset the core side takes a request only after it has
+  seen the request low. If core ready falls while the request is high, the ring
+  side ends the access with an error status and lowers the request at once.
 * Core ready, a level synchronized into the ring domain.
 
 Every signal that crosses is either a synchronized toggle or level, or data that
@@ -480,10 +501,13 @@ that rest on them are estimates.
 9.3 History depth
 -----------------
 
-At ``D = 250`` cycles the newest word needed by an error is ``D - 2 = 248`` words
-behind the newest written word when the error is checked, and the oldest is 250
+At ``D = 250`` cycles the newest word needed by an error is ``D - 6 = 244`` words
+behind the newest written word when the error is checked, and the oldest is 246
 behind. The history holds 256 words, of which 253 can be read safely (section 5.2),
-which leaves 4 cycles of queueing at the full decision latency.
+which leaves 8 cycles of queueing at the full decision latency. Each of the 12
+hold stages in front of the history buys one cycle of queueing, at 40 flops a
+stage, and raises the least decision latency that can be applied by one cycle.
+Eight stages would leave only 4 cycles, which a burst of three errors exceeds.
 
 9.4 FIFO depth and rate
 -----------------------

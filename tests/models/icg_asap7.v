@@ -1,0 +1,22 @@
+// ============================================================================
+// icg_asap7.v   four-state model of the kit's clock gate cell
+// ============================================================================
+
+module ICGx1_ASAP7_75t_L (
+    output GCLK,
+    input  ENA,
+    input  SE,
+    input  CLK
+);
+
+    reg enable_latch;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch <= ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
