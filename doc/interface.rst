@@ -220,8 +220,8 @@ Core reset during a tap access      The access ends with ``ERROR``. A write that
                                     core had already taken is overwritten by tap
                                     initialization.
 Ring reset during a tap access      The core completes the access and the response
-                                    is discarded. The ring node starts no new access
-                                    until the core's busy level is low.
+                                    is never acknowledged. A new access waits in the
+                                    core until that one has ended.
 ``CONTROL`` written while an        The new settings reach the core with the next
 exchange is under way               exchange.
 ==================================  =================================================

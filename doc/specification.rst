@@ -421,15 +421,18 @@ Two handshakes and one level cross between the domains.
   continuously, so settings reach the core and status reaches the ring within
   about 50 ns.
 * Tap access. A four-phase handshake. The ring side holds the command, phase, tap
-  and data stable and raises a request. The core side raises a busy level when it
-  takes the request, performs the access, holds the result stable and raises an
+  and data stable and raises a request. The core side takes the request into its
+  command register, performs the access, holds the result stable and raises an
   acknowledge. The ring side takes the result and lowers the request, and the
-  core then lowers the acknowledge and busy. A new access starts only when core
-  ready is high, the request is low and the synchronized busy level is low, so an
-  access that the core took before a ring reset is never answered to a later
-  request. After its own reset the core side takes a request only after it has
-  seen the request low. If core ready falls while the request is high, the ring
-  side ends the access with an error status and lowers the request at once.
+  core then lowers the acknowledge. If the request falls before the core has
+  answered (a ring reset), the core completes the access in the engine but never
+  acknowledges it, and takes no new request until that access has ended. So an
+  access taken before a ring reset is never answered to a later request. The
+  core side takes no request while core ready is low, which lasts at least 128
+  core cycles after a core reset, by which time the ring side has seen core
+  ready low and withdrawn any request from before the reset. If core ready falls
+  while the request is high, the ring side ends the access with an error status
+  and lowers the request at once.
 * Core ready, a level synchronized into the ring domain.
 
 Every signal that crosses is either a synchronized toggle or level, or data that
@@ -522,10 +525,12 @@ where the registered ``err_ready`` falls.
 ------------------
 
 At SS a cycle of 941 ps leaves about 765 ps for logic after 28 ps of uncertainty,
-5% OCV, clock-to-output and setup. A 10 x 11 radix-4 Booth product has 6 partial
-products, and a lane's eight products make 48 rows of up to 24 bits, which a
-carry-save tree reduces to two rows in about 8 full-adder levels. That needs two
-stages, split at the carry-save form. The frozen design keeps at least 25 ps of
+5% OCV, clock-to-output and setup. Radix-4 Booth recoding of the 10-bit sample
+gives 5 partial products of 12 bits per product. A lane's eight products make 40
+rows, and their negate bits and the sign-correction constant 8 more, so the
+carry-save tree starts from 48 rows of up to 24 bits. Three levels of 4:2
+compressors (6 full-adder levels) bring them to 6 rows at edge 4. One 3:2 level,
+one 4:2 level and a 24-bit parallel-prefix add finish the sum at edge 5. The frozen design keeps at least 25 ps of
 setup slack at SS on those stages and at most 29% SLVT cells (the specification's
 limit is 32%), because the kit update costs both.
 

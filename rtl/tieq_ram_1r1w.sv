@@ -17,7 +17,10 @@ module tieq_ram_1r1w #(
 
     localparam int MACRO_BITS = (WORDS == 32) ? 46 : 64;
 
+    // words narrower than the macro leave its top read bits unused
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [MACRO_BITS-1:0] macro_read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [MACRO_BITS-1:0] macro_write_data;
     logic [MACRO_BITS-1:0] macro_write_mask;
 

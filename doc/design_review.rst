@@ -1,0 +1,194 @@
+.. ==========================================================================
+.. design_review.rst   review findings and the tests that cover them
+.. ==========================================================================
+
+====================
+TIEQ Design Review
+====================
+
+1 Plan review
+=============
+
+The plan was reviewed before design work against the requirements alone. The
+findings below are carried as fixes in the specification. Each names the
+testbench run (``test=...`` of ``tb/tieq_tb.sv``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 1,000 samples of decision latency the oldest history word of an error
+       was overwritten before it was read, so every such error was dropped.
+     - high
+     - Words are held in flops before the history write (12 stages after the
+       revision review), so an error may wait 8 cycles at that latency.
+     - ``test=history``: D = 250 cycles with 0 to 8 cycles of waiting, all
+       applied; past the bound, ``DROPPED`` counted.
+   * - R2
+     - A fixed slot frame applied a second same-phase update to taps that
+       lacked the first, or delayed an idle engine past the loop bound.
+     - high
+     - Reads at S and S+1, writes on the next free edges, forwarding from the
+       same-phase predecessor (specification 5.5).
+     - ``test=spacing``: same-phase errors at spacings 4 to 12 and irregular
+       arrivals, every output checked against the model; 14-cycle assertion.
+   * - R3
+     - The central macros stacked in one column needed 83.2 um of a 54 um core.
+     - high
+     - The central macros stand side by side in x, history south, FIFO and
+       master north.
+     - ``flow/macros.tcl``, ``scripts/check_floorplan.py`` in CI, and the
+       ``macros`` check of the sign-off run.
+   * - R4
+     - A tap access hung or was misreported across a reset of the other domain.
+     - high
+     - Core ready level into the ring domain; an outstanding access ends with
+       ``ERROR`` when it falls; an access taken before a ring reset completes
+       and is never acknowledged.
+     - ``test=core_reset`` and ``test=ring_reset``: each reset during a tap
+       access, and a ring access in the first cycle after each reset.
+   * - R5
+     - With a full FIFO at unfreeze every queued error was too old, so updates
+       stalled for tens of microseconds.
+     - high
+     - While frozen, errors are discarded at the port and the FIFO is flushed
+       when the freeze takes effect.
+     - ``test=freeze``: unfreeze under full error traffic, updates resume.
+   * - R6
+     - Ring tap reads that took update slots cut the rate to about 241 M/s.
+     - medium
+     - Ring tap reads use only edges that no update needs.
+     - ``test=taps``: updates per 1,000 cycles measured while tap reads run.
+   * - R7
+     - A master tap of 32,767 rounded to -1,024 in the bank.
+     - medium
+     - The bank tap saturates to [-1,024, 1,023].
+     - ``test=taps``: preload of 0x7FFF, outputs checked against the model.
+   * - R8
+     - Errors issued before a core reset passed the age check afterwards.
+     - medium
+     - Replaced in the second review by the history fill rule (S2 below).
+     - ``test=core_reset``: pre-reset errors keep arriving after the reset and
+       are all dropped.
+   * - R9
+     - A registered ready still high on the reset edge took a transfer that the
+       same edge cleared.
+     - medium
+     - Reset synchronized on assertion; ``err_ready`` and ``ring_out_valid``
+       cleared one stage ahead of the logic.
+     - Bench assertions on ``err_ready`` and ``ring_out_valid`` against the
+       reset pins in every run.
+   * - R10
+     - The plan left no timing or area margin for the kit update.
+     - medium
+     - The frozen design keeps 25 ps of setup slack on the tree stages and at
+       most 29% SLVT.
+     - Sign-off timing report and ``scripts/check_vt_share.py`` at freeze,
+       recorded in runs/.
+
+2 Second review
+===============
+
+Five further cases were raised against the plan by reading it. Each was worked
+into the specification as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Nothing at the ports marked sub-ADC 0, so a core reset with the ADC
+       running left the phase counter at one of 16 offsets and the taps on the
+       wrong sub-ADCs.
+     - high
+     - New input ``adc_sync`` marks the word whose sample 0 is from sub-ADC 0;
+       the counters align to it after every core reset.
+     - ``test=core_reset``: reset with the ADC running and ``adc_sync`` at an
+       offset; outputs checked against the model's phase.
+   * - S2
+     - The post-reset index window never ended, so it dropped good errors at
+       every index wrap (about 246 updates per 1,000 cycles) and admitted stale
+       ones after a second reset.
+     - high
+     - The window is removed. Errors apply only once the history has been filled
+       after the reset, then only the modulo age check applies.
+     - ``test=workload`` runs past an index wrap at the full rate;
+       ``test=core_reset`` covers stale errors.
+   * - S3
+     - A tap access outstanding when the core alone was reset had no defined end.
+     - high
+     - The ring node ends it with ``ERROR`` when core ready falls; the core takes
+       no request while core ready is low.
+     - ``test=core_reset``: reset during a tap read and a tap write.
+   * - S4
+     - With two synchronizer stages, the stage read by ``err_ready`` could be the
+       metastable one.
+     - medium
+     - Three stages; only stage 2 reads stage 1; ``err_ready`` and
+       ``ring_out_valid`` clear from stage 2, the logic from stage 3.
+     - Structure of ``rtl/tieq_reset_synchronizer.sv`` and the ``crossings``
+       check; metastability itself cannot be simulated.
+   * - S5
+     - A ring reset in mid-frame left the ring out of frame, because nothing
+       marked frame starts.
+     - medium
+     - Valid is continuous within a frame and low between frames; a gap
+       discards a partial frame; after reset the node waits for a gap.
+     - ``test=ring``: partial and over-long frames, ring reset in mid-frame.
+
+3 Revision review
+=================
+
+The revised plan (phase reference port, history fill rule, exact master-tap
+schedule, three-stage synchronizers, ring framing, 32 scan chains) was reviewed
+again against the requirements. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - After a ring reset during a tap read that waited for a free edge, a new
+       read could take the old access's acknowledge and data.
+     - high
+     - An access whose request falls before it is answered completes in the
+       core but is never acknowledged, and the core takes no new request until
+       it has ended.
+     - ``test=ring_reset``: ring reset during a tap read under full traffic,
+       then a read of another phase.
+   * - V2
+     - Under errors at the full rate every master edge is used, so a ring tap
+       read waited without bound.
+     - medium
+     - After 32 cycles of waiting the next update start is delayed by one cycle,
+       once, which frees an edge.
+     - ``test=taps``: tap reads complete while errors arrive at the full rate.
+   * - V3
+     - A frame answer two ring cycles after the last byte cannot carry tap data
+       that waits for the core.
+     - medium
+     - None needed: tap accesses are posted through ``TAP_CMD`` and polled, and
+       the frame answer carries only register data.
+     - ``test=taps`` and ``test=ring``.
+   * - V4
+     - With 8 hold stages an error could wait only 4 cycles at 1,000 samples of
+       latency, so bursts of three errors lost one in three.
+     - medium
+     - 12 hold stages, 8 cycles of waiting (specification 9.3).
+     - ``test=history``: bursts of three errors at D = 250 cycles.

@@ -1,0 +1,264 @@
+// ============================================================================
+// tieq_error_mapper.sv   error link, error FIFO, history check, rotation
+// ============================================================================
+
+module tieq_error_mapper (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        early_rst_n,
+    input  logic        scan_en,
+    input  logic        err_valid,
+    input  logic [9:0]  err_i,
+    input  logic [9:0]  err_q,
+    input  logic [15:0] err_index,
+    input  logic [9:0]  err_phase,
+    output logic        err_ready,
+    input  logic [13:0] hist_newest,
+    input  logic        hist_filled,
+    input  logic        frozen,
+    input  logic        init_done,
+    input  logic        engine_ready,
+    output logic        start,
+    output logic [15:0] start_index,
+    output logic [11:0] rotated_error,
+    output logic [15:0] accepted_count,
+    output logic [15:0] dropped_count,
+    output logic [15:0] discarded_count
+);
+
+    localparam int          ENTRY_BITS    = 46;
+    localparam logic [6:0]  READY_LIMIT   = 7'd61;
+    localparam logic [13:0] HISTORY_REACH = 14'd252;
+
+    // ========================================================================
+    // Port register
+    // ========================================================================
+
+    logic                  port_valid;
+    logic [ENTRY_BITS-1:0] port_entry;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+        end else begin
+            port_valid <= err_valid && err_ready;
+        end
+    end
+
+    // fields are taken on every edge and qualified by port_valid
+    always_ff @(posedge clk) begin
+        port_entry <= {err_index, err_phase, err_q, err_i};
+    end
+
+    // ========================================================================
+    // Error FIFO
+    // ========================================================================
+
+    logic [6:0]            write_pointer;
+    logic [6:0]            read_pointer;
+    logic [6:0]            next_read_pointer;
+    logic [6:0]            next_entry;
+    logic [6:0]            fifo_count;
+    logic [6:0]            in_flight;
+    logic                  fifo_write;
+    logic                  discard_write;
+    logic                  fifo_read;
+    logic                  head_valid;
+    logic [ENTRY_BITS-1:0] head;
+    logic                  pop;
+
+    assign fifo_write    = port_valid && !frozen;
+    assign discard_write = port_valid && frozen;
+    assign next_entry    = read_pointer + 7'd1;
+    assign fifo_count    = write_pointer - read_pointer;
+    assign in_flight     = fifo_count + {6'd0, port_valid};
+
+    // While frozen the read pointer follows the write pointer, which flushes
+    // whatever the FIFO held when the freeze took effect.
+    always_comb begin
+        if (frozen) begin
+            next_read_pointer = write_pointer;
+        end else if (pop) begin
+            next_read_pointer = next_entry;
+        end else begin
+            next_read_pointer = read_pointer;
+        end
+    end
+
+    // The read address runs one entry ahead of a pop, so a new head is on the
+    // macro output in the cycle after every pop. An entry written on the same
+    // edge as its read returns stale data, so head_valid compares against the
+    // write pointer from before that edge, and both compares are made ahead
+    // of the late pop.
+    assign fifo_read = pop || (!head_valid && write_pointer != read_pointer);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+            read_pointer  <= '0;
+            head_valid    <= 1'b0;
+        end else begin
+            if (fifo_write) begin
+                write_pointer <= write_pointer + 7'd1;
+            end
+            read_pointer <= next_read_pointer;
+            if (frozen) begin
+                head_valid <= 1'b0;
+            end else if (pop) begin
+                head_valid <= write_pointer != next_entry;
+            end else begin
+                head_valid <= head_valid || write_pointer != read_pointer;
+            end
+        end
+    end
+
+    tieq_ram_1r1w #(
+        .WORDS (64),
+        .BITS  (ENTRY_BITS)
+    ) u_fifo (
+        .clk           (clk),
+        .read_enable   (fifo_read),
+        .read_address  (next_read_pointer[5:0]),
+        .read_data     (head),
+        .write_enable  (fifo_write),
+        .write_address (write_pointer[5:0]),
+        .write_data    (port_entry)
+    );
+
+    // ========================================================================
+    // Ready
+    // ========================================================================
+
+    always_ff @(posedge clk) begin
+        if (!early_rst_n) begin
+            err_ready <= 1'b0;
+        end else begin
+            err_ready <= init_done && (frozen || in_flight < READY_LIMIT);
+        end
+    end
+
+    // ========================================================================
+    // History check and start
+    // ========================================================================
+
+    // The head comes straight from the FIFO macro and feeds the check and
+    // the engine's read addresses in the same cycle.
+    logic [9:0]  head_i;
+    logic [9:0]  head_q;
+    logic [9:0]  head_phase;
+    logic [15:0] head_index;
+    logic [13:0] history_distance;
+    logic        history_ok;
+    logic        examine;
+    logic        drop;
+
+    assign {head_index, head_phase, head_q, head_i} = head;
+
+    assign history_distance = hist_newest - head_index[15:2];
+    assign history_ok       = hist_filled && history_distance <= HISTORY_REACH;
+
+    assign examine = head_valid && !frozen;
+    assign start   = examine && history_ok && engine_ready;
+    assign drop    = examine && !history_ok;
+    assign pop     = start || drop;
+
+    assign start_index = head_index;
+
+    // ========================================================================
+    // Counters
+    // ========================================================================
+
+    logic [6:0] flushed;
+    logic       dropped;
+
+    assign flushed = frozen ? fifo_count : 7'd0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            accepted_count  <= '0;
+            dropped         <= 1'b0;
+            dropped_count   <= '0;
+            discarded_count <= '0;
+        end else begin
+            accepted_count  <= accepted_count + {15'd0, fifo_write};
+            // a drop is counted one edge late to keep the increment off
+            // the FIFO head path
+            dropped         <= drop;
+            dropped_count   <= dropped_count + {15'd0, dropped};
+            discarded_count <= discarded_count + {9'd0, flushed} + {15'd0, discard_write};
+        end
+    end
+
+    // ========================================================================
+    // Rotation
+    // ========================================================================
+
+    logic       started;
+    logic       rotating;
+    logic [9:0] rotation_i;
+    logic [9:0] rotation_q;
+    logic [9:0] rotation_phase;
+    logic [9:0] carrier_cosine;
+    logic [9:0] carrier_sine;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            started  <= 1'b0;
+            rotating <= 1'b0;
+        end else begin
+            started  <= start;
+            rotating <= started;
+        end
+    end
+
+    // the copy taken on a start edge belongs to the starting error
+    always_ff @(posedge clk) begin
+        rotation_i     <= head_i;
+        rotation_q     <= head_q;
+        rotation_phase <= head_phase;
+    end
+
+    tieq_carrier_table u_carrier (
+        .phase  (rotation_phase),
+        .cosine (carrier_cosine),
+        .sine   (carrier_sine)
+    );
+
+    // operands at S+1
+    logic       operand_clk;
+    logic [9:0] operand_i;
+    logic [9:0] operand_q;
+    logic [9:0] operand_cosine;
+    logic [9:0] operand_sine;
+
+    tieq_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (started),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+        operand_i      <= rotation_i;
+        operand_q      <= rotation_q;
+        operand_cosine <= carrier_cosine;
+        operand_sine   <= carrier_sine;
+    end
+
+    // rotated error at S+2
+    logic signed [20:0] rotation_sum;
+
+    assign rotation_sum = $signed(operand_i) * $signed(operand_cosine)
+                        - $signed(operand_q) * $signed(operand_sine)
+                        + 21'sd128;
+
+    // With 10-bit parts and a table peak of 511 the sum stays within
+    // +-523392, so the shifted result always fits 12 bits and the
+    // saturation of the formula never acts.
+    always_ff @(posedge clk) begin
+        if (rotating) begin
+            rotated_error <= 12'(rotation_sum >>> 8);
+        end
+    end
+
+endmodule
