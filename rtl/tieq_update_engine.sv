@@ -90,7 +90,12 @@ module tieq_update_engine (
         end
     end
 
-    assign engine_ready = init_done && stage_valid[2:0] == 3'd0 && !tap_write_busy;
+    // A ring tap read that has waited 32 cycles holds back the start that
+    // would come 4 edges after the previous one, which leaves it a free edge.
+    logic tap_read_urgent;
+
+    assign engine_ready = init_done && stage_valid[2:0] == 3'd0 && !tap_write_busy
+                       && !(tap_read_urgent && stage_valid[3]);
 
     // ========================================================================
     // Launch registers
@@ -155,10 +160,24 @@ module tieq_update_engine (
     assign tap_write_refuse = tap_write_request && !(frozen && engine_idle);
     assign tap_write_finish = stage_valid[7] && !stage_update[7];
 
-    // a tap read takes an edge with no update read and nothing left to write
+    // a tap read takes an edge with no update read and no master write
     assign tap_read_ready = tap_read_pending && init_done && !read_half1 && !tap_write_accept
-                         && stage_valid[3:1] == 3'd0 && write_pending == 2'd0;
+                         && write_pending == 2'd0;
     assign tap_read_issue = tap_read_ready && !start;
+
+    logic [5:0] tap_read_wait;
+
+    assign tap_read_urgent = tap_read_wait[5];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tap_read_wait <= '0;
+        end else if (!tap_read_pending || tap_read_issue) begin
+            tap_read_wait <= '0;
+        end else if (!tap_read_urgent) begin
+            tap_read_wait <= tap_read_wait + 6'd1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
