@@ -297,11 +297,11 @@ from the error port register edge (edge 1).
 Edge   Action
 =====  =================================================================
 1      port register
-2      FIFO write
+2      FIFO write, with ``C(phi)`` and ``S(phi)`` in place of the phase
 3      FIFO read
 4      master read, half 0; history reads of words ``w-2``, ``w-1``;
-       carrier table
-5      master read, half 1; history read of word ``w``
+       rotation operands
+5      master read, half 1; history read of word ``w``; rotation products
 6      rotated error
 7      eight products ``e * x[i-t]``, shift and round
 8      16-bit master add with forwarding, saturate
@@ -494,7 +494,7 @@ Memory                     Count  Kit macro                Bits used
 =========================  =====  =======================  =========================
 Sample history             2      ``fakeregfile_128x64``   40 of 64, 256 words
 Lane tap bank              8      ``fakeregfile_32x46``    44 of 46, 2 sets x 16
-Error FIFO                 1      ``fakeregfile_64x64``    46 of 64, 64 entries
+Error FIFO                 1      ``fakeregfile_64x64``    56 of 64, 64 entries
 Master taps                1      ``fakeram7_128x64``      64 of 64, 128 words
 =========================  =====  =======================  =========================
 

@@ -26,7 +26,7 @@ module tieq_error_mapper (
     output logic [15:0] discarded_count
 );
 
-    localparam int          ENTRY_BITS    = 46;
+    localparam int          ENTRY_BITS    = 56;
     localparam logic [6:0]  READY_LIMIT   = 7'd61;
     localparam logic [13:0] HISTORY_REACH = 14'd252;
 
@@ -34,8 +34,11 @@ module tieq_error_mapper (
     // Port register
     // ========================================================================
 
-    logic                  port_valid;
-    logic [ENTRY_BITS-1:0] port_entry;
+    logic        port_valid;
+    logic [9:0]  port_i;
+    logic [9:0]  port_q;
+    logic [15:0] port_index;
+    logic [9:0]  port_phase;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -47,8 +50,29 @@ module tieq_error_mapper (
 
     // fields are taken on every edge and qualified by port_valid
     always_ff @(posedge clk) begin
-        port_entry <= {err_index, err_phase, err_q, err_i};
+        port_i     <= err_i;
+        port_q     <= err_q;
+        port_index <= err_index;
+        port_phase <= err_phase;
     end
+
+    // ========================================================================
+    // Carrier table ahead of the FIFO
+    // ========================================================================
+
+    // The table is read between the port register and the FIFO write, so the
+    // rotation after the start has two whole cycles for its products.
+    logic [9:0]            carrier_cosine;
+    logic [9:0]            carrier_sine;
+    logic [ENTRY_BITS-1:0] port_entry;
+
+    tieq_carrier_table u_carrier (
+        .phase  (port_phase),
+        .cosine (carrier_cosine),
+        .sine   (carrier_sine)
+    );
+
+    assign port_entry = {port_index, carrier_cosine, carrier_sine, port_q, port_i};
 
     // ========================================================================
     // Error FIFO
@@ -145,16 +169,44 @@ module tieq_error_mapper (
     // the engine's read addresses in the same cycle.
     logic [9:0]  head_i;
     logic [9:0]  head_q;
-    logic [9:0]  head_phase;
+    logic [9:0]  head_cosine;
+    logic [9:0]  head_sine;
     logic [15:0] head_index;
     logic [13:0] history_distance;
     logic        history_ok;
     logic        examine;
     logic        drop;
 
-    assign {head_index, head_phase, head_q, head_i} = head;
+    assign {head_index, head_cosine, head_sine, head_q, head_i} = head;
 
-    assign history_distance = hist_newest - head_index[15:2];
+    // history_distance = hist_newest - w with Kogge-Stone carries, because the
+    // head arrives late from the macro. The generate terms are kept so that
+    // synthesis does not rebuild a ripple chain from them.
+    localparam int DISTANCE_LEVELS = 4;
+
+    logic [13:0]                                distance_left;
+    logic [13:0]                                distance_right;
+    logic [13:0]                                distance_half;
+    (* keep *) logic [DISTANCE_LEVELS:0][13:0] distance_generate;
+    logic [DISTANCE_LEVELS-1:0][13:0]           distance_propagate;
+
+    assign distance_left  = hist_newest;
+    assign distance_right = ~head_index[15:2];
+    assign distance_half  = distance_left ^ distance_right;
+
+    // the carry-in of the subtraction folds into bit 0
+    assign distance_generate[0]  = (distance_left & distance_right) | {13'd0, distance_half[0]};
+    assign distance_propagate[0] = distance_half;
+
+    for (genvar level = 0; level < DISTANCE_LEVELS; level++) begin : g_distance
+        assign distance_generate[level+1]  = distance_generate[level]
+                                           | (distance_propagate[level] & (distance_generate[level] << (2**level)));
+        if (level < DISTANCE_LEVELS - 1) begin : g_propagate
+            assign distance_propagate[level+1] = distance_propagate[level] & (distance_propagate[level] << (2**level));
+        end
+    end
+
+    assign history_distance = distance_half ^ {distance_generate[DISTANCE_LEVELS][12:0], 1'b1};
     assign history_ok       = hist_filled && history_distance <= HISTORY_REACH;
 
     assign examine = head_valid && !frozen;
@@ -197,9 +249,8 @@ module tieq_error_mapper (
     logic       rotating;
     logic [9:0] rotation_i;
     logic [9:0] rotation_q;
-    logic [9:0] rotation_phase;
-    logic [9:0] carrier_cosine;
-    logic [9:0] carrier_sine;
+    logic [9:0] rotation_cosine;
+    logic [9:0] rotation_sine;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -213,44 +264,33 @@ module tieq_error_mapper (
 
     // the copy taken on a start edge belongs to the starting error
     always_ff @(posedge clk) begin
-        rotation_i     <= head_i;
-        rotation_q     <= head_q;
-        rotation_phase <= head_phase;
+        rotation_i      <= head_i;
+        rotation_q      <= head_q;
+        rotation_cosine <= head_cosine;
+        rotation_sine   <= head_sine;
     end
 
-    tieq_carrier_table u_carrier (
-        .phase  (rotation_phase),
-        .cosine (carrier_cosine),
-        .sine   (carrier_sine)
-    );
+    // products at S+1
+    logic               product_clk;
+    logic signed [19:0] product_cosine;
+    logic signed [19:0] product_sine;
 
-    // operands at S+1
-    logic       operand_clk;
-    logic [9:0] operand_i;
-    logic [9:0] operand_q;
-    logic [9:0] operand_cosine;
-    logic [9:0] operand_sine;
-
-    tieq_clock_gate u_operand_gate (
+    tieq_clock_gate u_product_gate (
         .clk         (clk),
         .enable      (started),
         .test_enable (scan_en),
-        .gated_clk   (operand_clk)
+        .gated_clk   (product_clk)
     );
 
-    always_ff @(posedge operand_clk) begin
-        operand_i      <= rotation_i;
-        operand_q      <= rotation_q;
-        operand_cosine <= carrier_cosine;
-        operand_sine   <= carrier_sine;
+    always_ff @(posedge product_clk) begin
+        product_cosine <= $signed(rotation_i) * $signed(rotation_cosine);
+        product_sine   <= $signed(rotation_q) * $signed(rotation_sine);
     end
 
     // rotated error at S+2
     logic signed [20:0] rotation_sum;
 
-    assign rotation_sum = $signed(operand_i) * $signed(operand_cosine)
-                        - $signed(operand_q) * $signed(operand_sine)
-                        + 21'sd128;
+    assign rotation_sum = 21'(product_cosine) - 21'(product_sine) + 21'sd128;
 
     // With 10-bit parts and a table peak of 511 the sum stays within
     // +-523392, so the shifted result always fits 12 bits and the
