@@ -32,7 +32,10 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=core_reset", "+test=ring_reset", "+test=history_reach",
+                 "+test=same_phase", "+test=unfreeze", "+test=fifo_flush", "+test=tap_reads",
+                 "+test=preload", "+test=phase_reference", "+test=ring_framing"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tieq_model_pkg.sv",

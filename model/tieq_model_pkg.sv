@@ -16,9 +16,8 @@ package tieq_model_pkg;
     localparam int  FIFO_WORDS        = 64;
     localparam int  START_SPACING     = 4;
     localparam int  OUTPUT_DELAY      = 5;
-    localparam int  HISTORY_DELAY     = 9;
+    localparam int  HISTORY_DELAY     = 13;
     localparam int  BANK_WRITE_DELAY  = 7;
-    localparam int  LOOP_LATENCY      = 12;
     localparam int  LOOP_BOUND        = 14;
     localparam int  INIT_LIMIT        = 140;
     localparam int  UNIT_MASTER       = 16384;
@@ -152,7 +151,6 @@ package tieq_model_pkg;
         int    release_edge;
         int    init_end_edge;
         int    init_cycles;
-        int    reset_count;
         int    last_reset_edge;
         bit    init_overrun_reported;
 
@@ -189,6 +187,8 @@ package tieq_model_pkg;
         int      ring_freeze;
         int      ring_step;
         int      count_before;
+        int      ready_same_edge;
+        int      ready_lagging;
         int      loop_latency_max;
         int      last_start_wait;
         int      last_start_take;
@@ -208,9 +208,12 @@ package tieq_model_pkg;
         int      last_counter_change;
         int      last_status_change;
 
-        // master macro slots
+        // master macro slots; a ring tap read that waits 32 cycles delays one start by a cycle at an edge
+        // the bench cannot know, so the start times of the model may lag the engine's until it idles
         int      free_edges;
         int      edges_now;
+        bit      lag_possible;
+        int      lag_reads;
 
         // ring tap write window
         int         write_state;
@@ -238,7 +241,6 @@ package tieq_model_pkg;
             release_edge        = -1;
             init_end_edge       = -1;
             init_cycles         = 0;
-            reset_count         = 0;
             last_reset_edge     = 0;
             ring_freeze         = 1;
             ring_step           = 8;
@@ -286,6 +288,8 @@ package tieq_model_pkg;
             last_ghost_take     = -1000;
             ghost_quiet_after   = -1000;
             ghost_backlog       = 0;
+            lag_possible        = 0;
+            lag_reads           = 0;
             count_before        = 0;
             aligned             = 0;
             word_zero_edge      = -1;
@@ -377,11 +381,6 @@ package tieq_model_pkg;
             return words.size() - 1;
         endfunction
 
-        function int output_edge_of(int number);
-            if (number < 0 || number >= word_edges.size()) return -1;
-            return word_edges[number] + OUTPUT_DELAY;
-        endfunction
-
         function bit filled();
             return history_count >= HISTORY_WORDS;
         endfunction
@@ -465,6 +464,10 @@ package tieq_model_pkg;
         endfunction
 
         function void tap_read_begin(int phase, int tap, int at_edge);
+            if (fifo.size() > 0 || port_error_valid || at_edge - last_start < 8 || lag_possible) begin
+                lag_possible = 1;
+                lag_reads++;
+            end
             read_phase = phase;
             read_tap   = tap;
             read_values.delete();
@@ -487,7 +490,7 @@ package tieq_model_pkg;
                 fail(at_edge, $sformatf("tap read of phase %0d tap %0d returned 0x%04h, expected 0x%04h",
                                         read_phase, read_tap, 16'(value), 16'(read_values[read_values.size() - 1])));
             end
-            if (free_edges == read_free_start) begin
+            if (free_edges == read_free_start && !lag_possible) begin
                 fail(at_edge, "tap read completed although the master macro had no free edge");
             end
             read_state = 0;
@@ -550,7 +553,6 @@ package tieq_model_pkg;
             // core logic in reset at this edge
             if (core_reset) begin
                 reset_state(n);
-                if (!checking || last_reset_edge != n - 1) reset_count++;
                 last_reset_edge = n;
                 checking = 1;
                 if (observed_valid !== 1'b0 || observed_index !== 14'd0 || observed_data !== 48'd0) begin
@@ -615,8 +617,14 @@ package tieq_model_pkg;
                     design_fail(n, "model schedule left a master write past S+8");
                 end
             end
-            if (reads == 0 && !wrote && !pending_writes && n > ghost_quiet_after) begin
+            if (reads == 0 && !wrote && n > ghost_quiet_after) begin
                 free_edges++;
+            end
+
+            // start times are exact again once the engine has been idle for longer than any lag
+            if (lag_possible && fifo.size() == 0 && !port_error_valid && n >= last_start + 8 + lag_reads) begin
+                lag_possible = 0;
+                lag_reads    = 0;
             end
             while (updates.size() > 0 && updates[0].writes == 2 && updates[0].start + BANK_WRITE_DELAY <= n) begin
                 void'(updates.pop_front());
@@ -646,6 +654,9 @@ package tieq_model_pkg;
                     port_error_valid = 1;
                     if (frozen == 0 && n - last_ghost_take < START_SPACING) begin
                         design_fail(n, "error follows one of unknown fate too closely");
+                    end
+                    if (frozen == 0 && (lag_possible || read_state == 1) && (error_in.err_i != 0 || error_in.err_q != 0)) begin
+                        design_fail(n, "an error with a nonzero step was sent while a tap read may delay the updates");
                     end
                 end
             end
@@ -679,6 +690,7 @@ package tieq_model_pkg;
 
             // err_ready after this edge
             count_now    = fifo.size() + (port_error_valid ? 1 : 0);
+            if (count_now > FIFO_WORDS + 1) fail(n, $sformatf("%0d errors held, more than the FIFO and port register", count_now));
             ready_now    = count_now < READY_THRESHOLD;
             ready_lagged = count_before < READY_THRESHOLD;
             count_before = count_now;
@@ -690,6 +702,10 @@ package tieq_model_pkg;
                 if (observed_ready !== ready_now) begin
                     fail(n, $sformatf("err_ready %0b, expected %0b (FIFO count %0d)", observed_ready, ready_now, count_now));
                 end
+            end else if (observed_ready === ready_now) begin
+                ready_same_edge++;
+            end else begin
+                ready_lagging++;
             end
         endfunction
 
@@ -884,7 +900,6 @@ package tieq_model_pkg;
         bit        event_command;
         bit        event_reset;
         int        executed_frames;
-        int        ignored_bytes;
 
         function new(string model_name = "ring");
             name        = model_name;
@@ -1103,17 +1118,13 @@ package tieq_model_pkg;
             end
 
             if (in_valid) begin
-                if (need_gap) begin
-                    ignored_bytes++;
-                end else if (count < 4) begin
+                if (!need_gap && count < 4) begin
                     frame[count] = in_data;
                     count++;
                     if (count == 4) begin
                         execute_edge = r + 1;
                         frame_tag    = in_tag;
                     end
-                end else begin
-                    ignored_bytes++;
                 end
             end else begin
                 count    = 0;
