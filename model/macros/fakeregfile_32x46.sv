@@ -22,9 +22,13 @@ module fakeregfile_32x46 (
         end
     end
 
-    // read data holds while ren_in is low
+    // Read data holds while ren_in is low. A read of the address being written
+    // on the same edge is undefined in the macro, so the model returns the old
+    // word inverted to make any design that relies on it fail.
     always_ff @(posedge rclk) begin
-        if (ren_in) begin
+        if (ren_in && wen_in && raddr_in == waddr_in) begin
+            rdata_out <= ~memory[raddr_in];
+        end else if (ren_in) begin
             rdata_out <= memory[raddr_in];
         end
     end
