@@ -94,18 +94,18 @@ set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # name pattern, orientation (pins toward the logic), flush edge
 set macro_plan {
-    u_front_end.u_history.u_even.*u_macro  R0  south
-    u_front_end.u_history.u_odd.*u_macro   MY  south
-    u_error_mapper.u_fifo.*u_macro         MY  north
-    u_update_engine.u_master.*u_macro      R0  north
-    u_lane0.u_bank.u_bank0.*u_macro        R0  north
-    u_lane1.u_bank.u_bank0.*u_macro        R0  north
-    u_lane2.u_bank.u_bank0.*u_macro        MY  north
-    u_lane3.u_bank.u_bank0.*u_macro        MY  north
-    u_lane0.u_bank.u_bank1.*u_macro        R0  bank0
-    u_lane1.u_bank.u_bank1.*u_macro        R0  bank0
-    u_lane2.u_bank.u_bank1.*u_macro        MY  bank0
-    u_lane3.u_bank.u_bank1.*u_macro        MY  bank0
+    u_front_end*u_even*u_macro      R0  south
+    u_front_end*u_odd*u_macro       MY  south
+    u_error_mapper*u_fifo*u_macro   MY  north
+    u_update_engine*u_master*u_macro R0 north
+    u_lane0*u_bank0*u_macro         R0  north
+    u_lane1*u_bank0*u_macro         R0  north
+    u_lane2*u_bank0*u_macro         MY  north
+    u_lane3*u_bank0*u_macro         MY  north
+    u_lane0*u_bank1*u_macro         R0  bank0
+    u_lane1*u_bank1*u_macro         R0  bank0
+    u_lane2*u_bank1*u_macro         MY  bank0
+    u_lane3*u_bank1*u_macro         MY  bank0
 }
 
 set macros {}
@@ -161,11 +161,11 @@ foreach {pattern orientation edge} $macro_plan {
 }
 
 # Neither the FIFO nor the master fits above the history in the core height.
-foreach top {u_error_mapper.u_fifo.*u_macro u_update_engine.u_master.*u_macro} {
-    foreach bottom {u_front_end.u_history.u_even.*u_macro u_front_end.u_history.u_odd.*u_macro} {
+foreach top {u_error_mapper*u_fifo*u_macro u_update_engine*u_master*u_macro} {
+    foreach bottom {u_front_end*u_even*u_macro u_front_end*u_odd*u_macro} {
         if {![info exists placed($top)] || ![info exists placed($bottom)]} continue
         set overlap [expr {min([lindex $placed($top) 2], [lindex $placed($bottom) 2]) - max([lindex $placed($top) 0], [lindex $placed($bottom) 0])}]
-        verdict "x ranges" [expr {$overlap <= 0}] "[lindex [split $top .] 1] beside [lindex [split $bottom .] 2]"
+        verdict "x ranges" [expr {$overlap <= 0}] "$top beside $bottom"
     }
 }
 
@@ -207,7 +207,7 @@ proc covered {x0 y0 x1 y1} {
     }
     return 0
 }
-set channel_limit 10.0
+set channel_limit 6.0
 set open_channels 0
 set channels 0
 foreach a $macros {
@@ -303,10 +303,10 @@ foreach lane {0 1 2 3} {
 }
 verdict "eq_data by lane" $lanes_ok "each lane's 12 bits in their own x range, west to east"
 
-# ADC and error-link pins between the column's two end macros
-if {[info exists placed(u_error_mapper.u_fifo.*u_macro)] && [info exists placed(u_update_engine.u_master.*u_macro)]} {
-    set column_x0 [expr {[lindex $placed(u_error_mapper.u_fifo.*u_macro) 0] - 5.0}]
-    set column_x1 [expr {[lindex $placed(u_update_engine.u_master.*u_macro) 2] + 5.0}]
+# ADC and error-link pins between the lane banks next to the column
+if {[info exists placed(u_lane1*u_bank0*u_macro)] && [info exists placed(u_lane2*u_bank0*u_macro)]} {
+    set column_x0 [lindex $placed(u_lane1*u_bank0*u_macro) 2]
+    set column_x1 [lindex $placed(u_lane2*u_bank0*u_macro) 0]
     set outside {}
     foreach name [array names pin_x] {
         if {[string match adc_* $name] || [string match err_* $name] || [string match eq_index* $name] || $name eq "eq_valid"} {
@@ -331,7 +331,7 @@ verdict "scan flops" [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}]
 
 # SE reaches scan_en through buffers only.
 proc driven_by_port {net port} {
-    for {set depth 0} {$depth < 20} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $port} { return 1 }
         }

@@ -1,0 +1,79 @@
+# ============================================================================
+# Makefile   flow, checks and sign-off of the TIEQ block
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK      := $(CURDIR)/build/flow
+RESULTS   := $(WORK)/results/asap7/tieq/base
+CORES     ?= 8
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(CORES)
+
+.PHONY: synth floorplan place route final early signoff check-floorplan check-floorplan-cases clean-flow
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+route: place
+	$(ORFS) cts route
+
+final: route
+	$(ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+early: place
+	signoff run signoff/tieq.toml --early $(RESULTS)/3_place.odb --out build/flow/early
+
+CHECK_FLOORPLAN = PLACED=$(RESULTS)/3_place.odb SYNTH=$(RESULTS)/1_synth.odb \
+                  openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+check-floorplan: place
+	CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+
+# The check must refuse a config that routes signals above M7.
+check-floorplan-cases: place
+	! CONFIG=tests/cases/config_wrong_layer.mk $(CHECK_FLOORPLAN)
+
+signoff: final
+	signoff run signoff/tieq.toml
+
+clean-flow:
+	$(ORFS) clean_all
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Bench and mutants run beside the flow, which stops after placement.
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-flow ci-checks
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-checks
+	@echo "CI PASS"
+
+ci-function:
+	signoff run signoff/tieq.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/function
+
+ci-flow:
+	$(MAKE) place CORES=8
+
+ci-checks:
+	signoff run signoff/tieq.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early
+	CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+	! CONFIG=tests/cases/config_wrong_layer.mk $(CHECK_FLOORPLAN) > $(CI_OUT)/check_floorplan_case.log
+	python3 scripts/check_vt_share.py $(RESULTS)/1_2_yosys.v --max 32
+	! python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $(CI_OUT)/vt_share_case.log
