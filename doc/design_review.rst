@@ -28,16 +28,17 @@ testbench run (``test=...`` of ``tb/tieq_tb.sv``) or flow run that covers it.
      - high
      - Words are held in flops before the history write (12 stages after the
        revision review), so an error may wait 8 cycles at that latency.
-     - ``test=history``: D = 250 cycles with 0 to 8 cycles of waiting, all
-       applied; past the bound, ``DROPPED`` counted.
+     - ``test=history_reach``: D = 250 cycles with 0 to 9 cycles of waiting and
+       D from 0 to 259; 31 applied and 10 dropped, as the model predicts.
    * - R2
      - A fixed slot frame applied a second same-phase update to taps that
        lacked the first, or delayed an idle engine past the loop bound.
      - high
      - Reads at S and S+1, writes on the next free edges, forwarding from the
        same-phase predecessor (specification 5.5).
-     - ``test=spacing``: same-phase errors at spacings 4 to 12 and irregular
-       arrivals, every output checked against the model; 14-cycle assertion.
+     - ``test=same_phase``: same-phase pairs and triples at spacings 4 to 12
+       and 150 irregular errors on two phases, every output checked against
+       the model; loop-latency assertion (12 cycles).
    * - R3
      - The central macros stacked in one column needed 83.2 um of a 54 um core.
      - high
@@ -59,17 +60,20 @@ testbench run (``test=...`` of ``tb/tieq_tb.sv``) or flow run that covers it.
      - high
      - While frozen, errors are discarded at the port and the FIFO is flushed
        when the freeze takes effect.
-     - ``test=freeze``: unfreeze under full error traffic, updates resume.
+     - ``test=unfreeze``: unfreeze and refreeze under full error traffic,
+       updates resume after 3 cycles; ``test=fifo_flush``: 60 errors flushed.
    * - R6
      - Ring tap reads that took update slots cut the rate to about 241 M/s.
      - medium
      - Ring tap reads use only edges that no update needs.
-     - ``test=taps``: updates per 1,000 cycles measured while tap reads run.
+     - ``test=tap_reads``: 16 tap reads under full-rate errors, 249.6 updates
+       per 1,000 cycles from ``APPLIED``.
    * - R7
      - A master tap of 32,767 rounded to -1,024 in the bank.
      - medium
      - The bank tap saturates to [-1,024, 1,023].
-     - ``test=taps``: preload of 0x7FFF, outputs checked against the model.
+     - ``test=preload``: every tap of one phase at 0x7FFF and another at
+       0x8000, then adaptation into saturation, outputs checked.
    * - R8
      - Errors issued before a core reset passed the age check afterwards.
      - medium
@@ -114,8 +118,9 @@ into the specification as below.
      - high
      - New input ``adc_sync`` marks the word whose sample 0 is from sub-ADC 0;
        the counters align to it after every core reset.
-     - ``test=core_reset``: reset with the ADC running and ``adc_sync`` at an
-       offset; outputs checked against the model's phase.
+     - ``test=phase_reference``: two core resets with the ADC running and
+       ``adc_sync`` at new offsets, spurious sync pulses, distinct taps per
+       phase checked through the outputs.
    * - S2
      - The post-reset index window never ended, so it dropped good errors at
        every index wrap (about 246 updates per 1,000 cycles) and admitted stale
@@ -123,8 +128,8 @@ into the specification as below.
      - high
      - The window is removed. Errors apply only once the history has been filled
        after the reset, then only the modulo age check applies.
-     - ``test=workload`` runs past an index wrap at the full rate;
-       ``test=core_reset`` covers stale errors.
+     - ``test=workload`` runs 23,289 cycles, past a word-index wrap, at the full
+       rate; ``test=core_reset`` covers stale errors.
    * - S3
      - A tap access outstanding when the core alone was reset had no defined end.
      - high
@@ -145,7 +150,8 @@ into the specification as below.
      - medium
      - Valid is continuous within a frame and low between frames; a gap
        discards a partial frame; after reset the node waits for a gap.
-     - ``test=ring``: partial and over-long frames, ring reset in mid-frame.
+     - ``test=ring_framing``: partial and over-long frames, other nodes, the
+       response flag set, ring reset in mid-frame.
 
 3 Revision review
 =================
@@ -170,25 +176,26 @@ again against the requirements. The faults found are listed below.
      - An access whose request falls before it is answered completes in the
        core but is never acknowledged, and the core takes no new request until
        it has ended.
-     - ``test=ring_reset``: ring reset during a tap read under full traffic,
-       then a read of another phase.
+     - ``test=ring_reset``: ring reset during a tap access, which takes the
+       abandoned-access path, then a new access.
    * - V2
      - Under errors at the full rate every master edge is used, so a ring tap
        read waited without bound.
      - medium
      - After 32 cycles of waiting the next update start is delayed by one cycle,
        once, which frees an edge.
-     - ``test=taps``: tap reads complete while errors arrive at the full rate.
+     - ``test=tap_reads``: tap reads complete while errors arrive at the full
+       rate (at most one poll).
    * - V3
      - A frame answer two ring cycles after the last byte cannot carry tap data
        that waits for the core.
      - medium
      - None needed: tap accesses are posted through ``TAP_CMD`` and polled, and
        the frame answer carries only register data.
-     - ``test=taps`` and ``test=ring``.
+     - ``test=tap_reads`` and ``test=ring_framing``.
    * - V4
      - With 8 hold stages an error could wait only 4 cycles at 1,000 samples of
        latency, so bursts of three errors lost one in three.
      - medium
      - 12 hold stages, 8 cycles of waiting (specification 9.3).
-     - ``test=history``: bursts of three errors at D = 250 cycles.
+     - ``test=history_reach``: a burst of 8 errors at D = 250 cycles.

@@ -123,16 +123,17 @@ one edge after the sender drives it.
 
 * A request addressed to node 1 with operation read or write is executed and
   sent on with the response flag set. A read returns the register's value at the
-  executing edge in bytes 2 and 3. A write returns the data as written. A read or
+  executing edge in bytes 2 and 3. A write returns the frame's data bytes
+  unchanged, whatever bits the register keeps. A read or
   write of an address not in the map, and a write to a read-only register,
   change nothing and return operation 7 with data 0.
 * Any other frame (another node, the response flag already set, another
   operation) is sent on unchanged.
 * A gap (``ring_in_valid`` low) before the fourth byte discards the partial frame.
   Bytes after the fourth that arrive before a gap are ignored.
-* After a ring reset the node ignores its input until it has seen
-  ``ring_in_valid`` low for one cycle, so a reset in mid-frame never makes a data
-  byte into a header.
+* After a ring reset the node ignores its input until it has sampled
+  ``ring_in_valid`` low, which may be on the last edge of the reset, so a reset
+  in mid-frame never makes a data byte into a header.
 
 3 Registers
 ===========
@@ -182,8 +183,9 @@ A tap access is started by writing ``TAP_CMD``.
   core ready is low at the command, when core ready falls during the access, or
   when the core refuses a write because adaptation is not frozen or the engine
   is not idle.
-* A command written while ``BUSY`` is ignored and counted in ``REFUSED``. A value
-  other than 1 or 2 starts nothing.
+* A command of 1 or 2 written while ``BUSY`` is ignored and counted in
+  ``REFUSED``. A value other than 1 or 2 starts nothing, changes no status bit
+  and is not counted.
 
 4 Requests that meet
 ====================

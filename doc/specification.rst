@@ -95,9 +95,10 @@ initialization finished. Only accepted words advance the word index, the delay
 line and the history. A cycle with ``adc_valid`` low carries no word, and the
 corresponding output cycle has ``eq_valid`` low.
 
-Alignment gives the indices a fixed relation to the sub-ADCs. After a core reset,
-and once tap initialization has finished, the front end waits for a word taken
-with both ``adc_valid`` and ``adc_sync`` high. That word is accepted with word
+Alignment gives the indices a fixed relation to the sub-ADCs. After a core reset
+the front end waits for a word taken with both ``adc_valid`` and ``adc_sync``
+high, whose port register edge is at or after the edge on which tap
+initialization ends. That word is accepted with word
 index 0, so its sample ``j`` has sample index ``j`` and ADC phase ``j``. Later
 words count on from it. ``adc_sync`` is ignored from then until the next core
 reset. Samples of words before word 0 read as zero wherever the FIR or an update
@@ -166,9 +167,10 @@ output sample it belongs to) and ``err_phase`` (carrier phase ``phi``). While
 adaptation is enabled the error is written into the 64-entry error FIFO on edge 2.
 While adaptation is frozen it is discarded there (section 6.5).
 
-``err_ready`` is registered. It is low during a core reset, during tap
-initialization and while the FIFO, counting errors on their way into it, holds
-61 or more entries. An error is never lost for lack of room.
+``err_ready`` is registered. After an edge it is high when, before that edge,
+the core was out of reset, initialization had ended, and either adaptation was
+frozen or the FIFO entries and the error in the port register numbered fewer
+than 61. So at most 62 errors are held, and none is lost for lack of room.
 
 5.2 History check
 -----------------
@@ -324,8 +326,8 @@ the phase, which repeats every 16 words.
 When the core leaves reset, the engine writes every master word, with tap 3 of
 every phase set to 16384 and all other taps 0, and writes set 0 of every lane
 phase of every bank with tap 3 set to 512 and all other taps 0. All set pointers
-are cleared to select set 0. Initialization ends within 140 cycles of the release
-of the core reset. ``eq_valid`` and ``err_ready`` stay low until it ends.
+are cleared to select set 0. Initialization ends within 140 cycles of the edge
+on which ``rst_n`` rises (130 in the implementation). ``eq_valid`` and ``err_ready`` stay low until it ends.
 
 5.9 Ring tap access
 -------------------
