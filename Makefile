@@ -10,7 +10,7 @@ CORES     ?= 8
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(CORES)
 
-.PHONY: synth floorplan place route final early signoff check-floorplan check-floorplan-cases clean-flow
+.PHONY: synth floorplan place route final early signoff check-floorplan check-floorplan-cases check-scan check-scan-cases clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -46,6 +46,13 @@ check-floorplan: place
 check-floorplan-cases: place
 	! CONFIG=tests/cases/config_wrong_layer.mk $(CHECK_FLOORPLAN)
 
+check-scan: place
+	scripts/check_scan_shift.sh $(RESULTS)/3_place.odb
+
+# The check must fail on a chain that skips a flop.
+check-scan-cases: place
+	! SCAN_CHECK_DIR=build/scan/cases scripts/check_scan_shift.sh --patch tests/cases/scan_skipped_flop.tcl $(RESULTS)/3_place.odb
+
 signoff: final
 	signoff run signoff/tieq.toml
 
@@ -75,5 +82,7 @@ ci-checks:
 	signoff run signoff/tieq.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early
 	CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
 	! CONFIG=tests/cases/config_wrong_layer.mk $(CHECK_FLOORPLAN) > $(CI_OUT)/check_floorplan_case.log
+	scripts/check_scan_shift.sh $(RESULTS)/3_place.odb
+	! SCAN_CHECK_DIR=$(CI_OUT)/scan_case scripts/check_scan_shift.sh --patch tests/cases/scan_skipped_flop.tcl $(RESULTS)/3_place.odb > $(CI_OUT)/scan_case.log
 	python3 scripts/check_vt_share.py $(RESULTS)/1_2_yosys.v --max 32
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $(CI_OUT)/vt_share_case.log

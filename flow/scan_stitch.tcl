@@ -237,12 +237,17 @@ foreach inst $flops {
 }
 
 # ----------------------------------------------------------------------------
-# Chains per domain, in proportion to its flops
+# Chains per domain
 # ----------------------------------------------------------------------------
+# The ring domain always takes the last two chains, because the shift SDC
+# times scan_in[30:31] and scan_out[30:31] on ring_clk.
 set ring_count  [dict size [dict filter $domain value ring_clk]]
 set core_count  [expr {[llength $flops] - $ring_count}]
-set ring_chains [expr {max(1, round($chain_total * $ring_count / double([llength $flops])))}]
+set ring_chains 2
 set core_chains [expr {$chain_total - $ring_chains}]
+if {$ring_count > 250 * $ring_chains || $core_count > 250 * $core_chains} {
+    utl::error FLW 934 "Scan flops do not fit: $core_count on clk, $ring_count on ring_clk."
+}
 utl::info FLW 933 "Scan flops: $core_count on clk in $core_chains chains, $ring_count on ring_clk in $ring_chains chains."
 
 # Stripes across the long axis, east first, each with an equal share of flops

@@ -53,16 +53,24 @@ set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Core domain
-set core_inputs  [get_ports {rst_n adc_* err_valid err_i[*] err_q[*] err_index[*] err_phase[*] scan_in[*]}]
-set core_outputs [get_ports {eq_* err_ready scan_out[*]}]
+# chains 0 to 29 hold the core domain's flops, 30 and 31 the ring domain's
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 30} {incr chain} {
+    lappend core_scan_inputs  "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+
+set core_inputs  [get_ports [concat {rst_n adc_* err_valid err_i[*] err_q[*] err_index[*] err_phase[*]} $core_scan_inputs]]
+set core_outputs [get_ports [concat {eq_* err_ready} $core_scan_outputs]]
 set_input_delay  {*}$core_outside -max 2500 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 2500 $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
 # Ring domain
-set ring_inputs  [get_ports {ring_rst_n ring_in_*}]
-set ring_outputs [get_ports {ring_out_*}]
+set ring_inputs  [get_ports {ring_rst_n ring_in_* scan_in[30] scan_in[31]}]
+set ring_outputs [get_ports {ring_out_* scan_out[30] scan_out[31]}]
 set_input_delay  {*}$ring_outside -max 2500 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 2500 $ring_outputs
