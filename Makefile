@@ -7,7 +7,7 @@ WORK      := $(CURDIR)/build/flow
 RESULTS   := $(WORK)/results/asap7/tieq/base
 CORES     ?= 8
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(CORES)
 
 .PHONY: synth floorplan place route final early signoff check-floorplan check-floorplan-cases check-scan check-scan-cases clean-flow
