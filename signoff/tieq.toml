@@ -6,9 +6,13 @@ include = "signoff/tieq.limits.toml"
 design  = "design.json"
 patience = 4
 
+# A placed database may stand in for the final one while working (-D odb=...)
+[vars]
+odb = "build/flow/results/asap7/tieq/base/6_final.odb"
+
 [files]
 synth = "build/flow/results/asap7/tieq/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/tieq/base/6_final.odb"
+odb   = "$odb"
 gds   = "build/flow/results/asap7/tieq/base/6_final.gds"
 
 # Memories: kit macros with own behavioral models
@@ -56,3 +60,48 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# Clock-domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control_crossing.core_ready", "u_control_crossing.settings_acknowledge", "u_control_crossing.settings_request", "u_control_crossing.tap_acknowledge", "u_control_crossing.tap_request"]
+reason = "toggles and levels of the settings exchange, the tap handshake and core ready, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_crossing.settings_hold"]
+to     = ["u_control_crossing.frozen", "u_control_crossing.step"]
+reason = "FREEZE and STEP are held in the ring domain while the settings request toggles, and taken in the core when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_crossing.request_hold"]
+to     = ["u_control_crossing.tap_index", "u_control_crossing.tap_phase", "u_control_crossing.tap_write", "u_control_crossing.tap_write_data"]
+reason = "the tap command is held in the ring domain from before the request rises until the acknowledge returns, and taken in the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_crossing.status_hold"]
+to     = ["u_control_crossing.status_copy"]
+reason = "counters and status are held in the core from before the acknowledge toggles until the next request, and taken in the ring on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_crossing.result_hold"]
+to     = ["u_control_crossing.result_error", "u_control_crossing.ring_tap_read_data"]
+reason = "the tap result is held in the core while the acknowledge is high, and taken in the ring on the synchronized acknowledge"
+
+# Asynchronous resets, each into its three-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1"]
+modes  = ["func"]
+reason = "rst_n is asynchronous and is synchronized on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage1"]
+modes  = ["func"]
+reason = "ring_rst_n is asynchronous and is synchronized on assertion and release"
