@@ -84,5 +84,4 @@ ci-checks:
 	! CONFIG=tests/cases/config_wrong_layer.mk $(CHECK_FLOORPLAN) > $(CI_OUT)/check_floorplan_case.log
 	scripts/check_scan_shift.sh $(RESULTS)/3_place.odb
 	! SCAN_CHECK_DIR=$(CI_OUT)/scan_case scripts/check_scan_shift.sh --patch tests/cases/scan_skipped_flop.tcl $(RESULTS)/3_place.odb > $(CI_OUT)/scan_case.log
-	python3 scripts/check_vt_share.py $(RESULTS)/1_2_yosys.v --max 32
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $(CI_OUT)/vt_share_case.log

@@ -354,25 +354,41 @@ foreach inst $scan_flops {
 }
 verdict "scan enable" [expr {$loose == 0}] "$loose scan flops whose SE is not on scan_en"
 
-# Chains are checked once they are stitched: at most 250 flops each.
+# Chains are checked once they are stitched: each scan_in reaches 1 to 250
+# flops, through buffers, and every scan flop is on a chain.
+proc next_scan_flop {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { set buffer $inst }
+        }
+        if {$buffer eq ""} { return "" }
+        set net [[$buffer findITerm Y] getNet]
+    }
+    return ""
+}
+
 if {$stitched == 0} {
-    puts "NOTE  chains                 not stitched yet, SI open on [llength $scan_flops] flops"
+    verdict "chains" 0 "not stitched, SI open on [llength $scan_flops] flops"
 } else {
+    set chained 0
     foreach bterm [$block getBTerms] {
         if {![string match scan_in* [$bterm getName]]} continue
         set net [$bterm getNet]
         set length 0
-        while {$net ne "NULL" && $length < 10000} {
-            set next ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-            }
-            if {$next eq ""} break
+        while {$length <= [llength $scan_flops]} {
+            set flop [next_scan_flop $net]
+            if {$flop eq ""} break
             incr length
-            set net [[$next findITerm QN] getNet]
+            set net [[$flop findITerm QN] getNet]
         }
-        verdict "chain [$bterm getName]" [expr {$length <= 250}] "$length flops"
+        incr chained $length
+        verdict "chain [$bterm getName]" [expr {$length >= 1 && $length <= 250}] "$length flops"
     }
+    verdict "chains" [expr {$chained == [llength $scan_flops]}] "$chained of [llength $scan_flops] scan flops on a chain"
 }
 
 puts [expr {$failures == 0 ? "check_floorplan: PASS" : "check_floorplan: FAIL ($failures)"}]

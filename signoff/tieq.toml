@@ -105,3 +105,10 @@ from   = ["ring_rst_n"]
 to     = ["u_ring_reset.stage1"]
 modes  = ["func"]
 reason = "ring_rst_n is asynchronous and is synchronized on assertion and release"
+
+# Scan ports in functional mode: scan_en is 0, so they only load the chain ends
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]

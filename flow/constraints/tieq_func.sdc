@@ -78,11 +78,23 @@ set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 4500 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
-# Scan ports, live once the chains are stitched
-set_input_delay  {*}$core_outside -max 470 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+# Scan ports, half a period of their chain's clock: chains 0 to 29 hold the
+# core domain's flops, 30 and 31 the ring domain's
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 30} {incr chain} {
+    lappend core_scan_inputs  "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core_outside -max 470 [get_ports $core_scan_inputs]
+set_input_delay  {*}$core_outside -min 0   [get_ports $core_scan_inputs]
+set_output_delay {*}$core_outside -max 470 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0   [get_ports $core_scan_outputs]
+
+set_input_delay  {*}$ring_outside -max 5000 [get_ports {scan_in[30] scan_in[31]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[30] scan_in[31]}]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[30] scan_out[31]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[30] scan_out[31]}]
 
 # ----------------------------------------------------------------------------
 # Resets
