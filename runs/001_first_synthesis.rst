@@ -15,7 +15,7 @@ size is corrected to the synthesized figure.
 
 The current synthesis (hierarchical, after the scan-twin flop list and the RTL
 fixes of record 002) gives the figures below, read from
-``reports/.../synth_stat.txt`` of run P5.
+``reports/.../synth_stat.txt`` of run P6.
 
 =============================  =========
 Figure                         Value

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. 002_placed_timing.rst   placed timing at SS, runs P1 to P5
+.. 002_placed_timing.rst   placed timing at SS, runs P1 to P6
 .. ==========================================================================
 
 ==============================
@@ -8,7 +8,7 @@ Run 002: Placed Timing at SS
 
 The target before routing is a placed WNS at SS no worse than 5% of the
 941 ps period (-47 ps), with scan flops, clock gates, OCV and uncertainty in.
-Run P5 meets it at -34.7 ps. The SLVT share of 35.0% does not meet the
+Run P6 meets it at -34.7 ps. The SLVT share of 35.0% does not meet the
 specification's 32% limit and stays open.
 
 Cause and fix
@@ -32,13 +32,15 @@ P2 moved the FIFO and master macros beside the history and reached -66.4 ps.
 Its worst paths showed one lane-3 operand flop driving the product trees of
 lanes 0 to 2 across the die: flat synthesis had merged the lanes' identical
 operand registers. P3 synthesized hierarchically (``SYNTH_HIERARCHICAL = 1``),
-which keeps each lane's registers in its lane, and reached -16.3 ps.
+which keeps each lane's registers in its lane, and reached -16.3 ps with the
+first mapper RTL. P4 added the mapper fixes above and met timing (+3.3 ps).
 
-P4 synthesized with LVT and RVT only, to meet the SLVT limit, and missed by
+P5 synthesized with LVT and RVT only, to meet the SLVT limit, and missed by
 131.5 ps on the update engine's product and add stages.
 
-P5 is the current RTL and flow, with the scan chains stitched after global
-placement. Its worst paths are again the engine's stages:
+P6 is the current RTL and flow, with the scan chains stitched after global
+placement and the scan enable buffered to its 3,600 loads. Its worst paths are
+the engine's stages:
 
 .. code-block:: text
 
@@ -62,15 +64,16 @@ Run   Change                                       WNS (ps)   TNS (ps)
 ====  ===========================================  =========  ========
 P1    first placement, flat                        -134.5     -2,953
 P2    FIFO and master beside the history           -66.4      -6,031
-P3    hierarchical synthesis, mapper fixes         -16.3      -48
-P4    as P3 with LVT and RVT only                  -131.5     -17,806
-P5    current RTL, scan stitched                   -34.7      -191.7
+P3    hierarchical synthesis                       -16.3      -48
+P4    mapper fixes                                 +3.3       0
+P5    as P4 with LVT and RVT only                  -131.5     -17,806
+P6    current RTL and flow, scan stitched          -34.7      -191.7
 ====  ===========================================  =========  ========
 
 Not checked
 ===========
 
-Runs P1 to P4 were made from working copies before their figures were
+Runs P1 to P5 were made from working copies before their figures were
 recorded, so only their summary lines remain. Congestion was read from the
-global placer only (1.45% of tiles over in P5). Run-to-run variation is about
+global placer only (1.45% of tiles over in P6). Run-to-run variation is about
 20 ps. Hold is judged only after the clock tree.
