@@ -97,8 +97,26 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Timing is repaired in the hook, after the SDC has been read on the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export TIEQ_FUNC_SDC          = $(FLOW_DIR)/constraints/tieq_func.sdc
+export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Non-critical gates move to a higher threshold voltage after global routing,
+# to bring the SLVT share down.
+export RECOVER_POWER = 100
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
