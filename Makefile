@@ -10,7 +10,7 @@ CORES     ?= 8
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(CORES)
 
-.PHONY: synth floorplan place route final early signoff check-floorplan check-floorplan-cases check-scan check-scan-cases clean-flow
+.PHONY: synth floorplan place route final early signoff check-floorplan check-floorplan-cases check-scan check-scan-cases check-reset-x clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -53,6 +53,9 @@ check-scan: place
 check-scan-cases: place
 	! SCAN_CHECK_DIR=build/scan/cases scripts/check_scan_shift.sh --patch tests/cases/scan_skipped_flop.tcl $(RESULTS)/3_place.odb
 
+check-reset-x:
+	scripts/check_reset_x.sh
+
 signoff: final
 	signoff run signoff/tieq.toml
 
@@ -85,3 +88,5 @@ ci-checks:
 	scripts/check_scan_shift.sh $(RESULTS)/3_place.odb
 	! SCAN_CHECK_DIR=$(CI_OUT)/scan_case scripts/check_scan_shift.sh --patch tests/cases/scan_skipped_flop.tcl $(RESULTS)/3_place.odb > $(CI_OUT)/scan_case.log
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $(CI_OUT)/vt_share_case.log
+	scripts/check_reset_x.sh
+	! XCHECK_DIR=$(CI_OUT)/xcheck_case scripts/check_reset_x.sh --patch tests/cases/reset_x_ready.patch > $(CI_OUT)/xcheck_case.log
