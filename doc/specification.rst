@@ -464,8 +464,10 @@ From west to east the core holds the register ring and the crossing, lanes 0 and
 the south edge under the front end. The error FIFO and the master-tap macro stand
 flush with the north edge, each in an x range of its own beside the error mapper
 and the update engine, because the history (33.6 um) and the FIFO (28.0 um)
-together exceed the core height. Each lane's two bank macros stand on the lane's
-side nearest the column. Macros keep orientation R0 or MY with their pins, all on
+together exceed the core height. At the synthesized size the core is 260.8 by
+52.1 um and the central column about 110 um wide, because the update engine
+alone holds about 1,340 um2 of cells. Each lane's two bank macros stand stacked
+flush north on the lane's side nearest the column. Macros keep orientation R0 or MY with their pins, all on
 one M4 edge, toward their logic. Channels between macros are kept free of cells
 by soft blockages.
 
