@@ -25,7 +25,7 @@ set block       [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Tracing procedures
 # ----------------------------------------------------------------------------
 # Port that drives a pin, back through buffers, inverters and clock gates
 proc scan_source_port {iterm} {
