@@ -112,9 +112,9 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Non-critical gates move to a higher threshold voltage after global routing,
-# to bring the SLVT share down.
-export RECOVER_POWER = 100
+# The flow's power recovery after global routing stops on report_power with
+# two corners loaded (STA-0103), so it stays off.
+export RECOVER_POWER = 0
 
 # ----------------------------------------------------------------------------
 # Final report
