@@ -58,6 +58,22 @@ stopped the run:
 Power recovery is off from run R2 on. SLVT recovery needs a step of the
 project's own, or slack in the update engine's product stage (record 002).
 
+SLVT share
+==========
+
+The tree's hold buffers are LVT and RVT, so the SLVT share fell from 35.0% at
+placement to 31.0% of 46,283 cells on the tree database, under the 32% limit
+but over the 29% frozen target. A trial of ``repair_timing -recover_power 100``
+with a 5 ps setup margin on that database, at SS with placement parasitics,
+gave:
+
+.. code-block:: text
+
+   BEFORE wns 0.0255 hold 24.09 SLVT 31.0% of 46283
+   AFTER  wns 0.0517 hold 37.13 SLVT 29.4% of 46283
+
+It took 19 minutes on 4 threads and is not yet a step of the flow.
+
 Before and after
 ================
 

@@ -23,8 +23,10 @@ review findings with the tests that cover them are in
 
 The design is not signed off. The RTL, reference model, testbench, constraints
 and the flow through detailed placement with scan chains are in place, and CI
-runs them. The clock tree, routing, the whole sign-off run and the kit-update
-ECO are still to come, and the SLVT share is over its limit (signoff/pending).
+runs them. A first clock tree and global route exist (run R1). The clock tree
+of the plan, detailed routing, the whole sign-off run, RTL freeze and the
+kit-update ECO are still to come, and the SLVT share is over the frozen
+target (signoff/pending).
 
 The table below compares the specification's targets with measured results.
 Bench figures come from `signoff run signoff/tieq.toml --only design,bench`,
@@ -41,7 +43,8 @@ e5ac1c9).
 | Cells | 48,000 planned (96,000 ceiling) | 41,762 at synthesis | run 001 |
 | Starting utilization | 52% | 52.5% | `scripts/check_floorplan.tcl` |
 | Placed setup slack at SS | at least -47 ps | -34.7 ps | run P6 |
-| SLVT share | at most 32% (frozen target 29%) | 35.0% at placement, open | run P6 |
+| Setup slack after global route | at least 0 | -7.3 ps (flow's own) | run R1 |
+| SLVT share | at most 32% (frozen target 29%) | 35.0% at placement, 31.0% after the tree, open | runs P6, R1 |
 | Scan chains | at most 250 flops | 32 chains, at most 132 flops | `scripts/check_scan_shift.sh` |
 | Static IR drop | at most 3% per rail | not measured yet | |
 
