@@ -27,6 +27,7 @@ P5    placement      -131.5     -17,806   n/a       n/a          n/a    n/a     
 P6    placement      -34.7      -191.7    -1.5      1.45% tiles  n/a    5,157 (synth)   35.0%
 R1    clock tree     +0.7       0         +15.0     n/a          n/a    7,531           n/a
 R1    global route   -7.3       -11.3     +15.0     0            n/a    n/a             n/a
+R2    detailed route stopped    n/a       n/a       0 (global)   n/a    n/a             n/a
 ====  =============  =========  ========  ========  ===========  =====  ==============  ======
 
 "n/a" marks a figure that was not recorded before the run's working folder was
@@ -41,3 +42,5 @@ reused.
 * ``p6_placed_timing.txt``: report excerpt of run P6.
 * ``003_clock_tree_global_route.rst``: run R1, the first clock tree and global
   route, and why power recovery is off.
+* ``004_detailed_route_first.rst``: run R2, detailed routing stopped on macro
+  pins off the M4 tracks.
