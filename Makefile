@@ -10,12 +10,15 @@ CORES     ?= 8
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(CORES)
 
-.PHONY: synth floorplan place route final early signoff check-floorplan check-floorplan-cases check-scan check-scan-cases check-reset-x clean-flow
+.PHONY: synth floorplan place route final early signoff final-checks check-floorplan check-floorplan-cases check-scan check-scan-cases check-reset-x clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
+# Results of a stage whose inputs changed are removed first, so that the stage
+# and every later one run again.
 synth:
+	scripts/flow_stamps.sh $(RESULTS) $(WORK)/stamps
 	$(ORFS) synth
 
 floorplan: synth
@@ -45,6 +48,7 @@ check-floorplan: place
 # The check must refuse a config that routes signals above M7.
 check-floorplan-cases: place
 	! CONFIG=tests/cases/config_wrong_layer.mk $(CHECK_FLOORPLAN)
+	! PATCH=tests/cases/macro_off_track.tcl CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
 
 check-scan: place
 	scripts/check_scan_shift.sh $(RESULTS)/3_place.odb
@@ -56,8 +60,22 @@ check-scan-cases: place
 check-reset-x:
 	scripts/check_reset_x.sh
 
+# Sign-off of the final database, then the project's own checks on it. Both
+# run even when the first fails.
 signoff: final
-	signoff run signoff/tieq.toml
+	status=0; \
+	signoff run signoff/tieq.toml || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
+
+final-checks:
+	CONFIG=flow/config.mk PLACED=$(RESULTS)/6_final.odb SYNTH=$(RESULTS)/1_synth.odb \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb
+	python3 scripts/check_vt_share.py $(RESULTS)/6_final.v
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/report_clock_tree.tcl
+	scripts/check_reset_x.sh
 
 clean-flow:
 	$(ORFS) clean_all
@@ -76,7 +94,7 @@ ci:
 	@echo "CI PASS"
 
 ci-function:
-	signoff run signoff/tieq.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/function
+	signoff run signoff/tieq.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/function
 
 ci-flow:
 	$(MAKE) place CORES=8
@@ -85,6 +103,8 @@ ci-checks:
 	signoff run signoff/tieq.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early
 	CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
 	! CONFIG=tests/cases/config_wrong_layer.mk $(CHECK_FLOORPLAN) > $(CI_OUT)/check_floorplan_case.log
+	! PATCH=tests/cases/macro_off_track.tcl CONFIG=flow/config.mk $(CHECK_FLOORPLAN) > $(CI_OUT)/macro_off_track_case.log
+	grep -q "^FAIL  pin tracks" $(CI_OUT)/macro_off_track_case.log
 	scripts/check_scan_shift.sh $(RESULTS)/3_place.odb
 	! SCAN_CHECK_DIR=$(CI_OUT)/scan_case scripts/check_scan_shift.sh --patch tests/cases/scan_skipped_flop.tcl $(RESULTS)/3_place.odb > $(CI_OUT)/scan_case.log
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $(CI_OUT)/vt_share_case.log

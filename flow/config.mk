@@ -99,7 +99,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Timing is repaired in the hook, after the SDC has been read on the tree.
+# Macro clock pins are taken off before the tree and hung on its register
+# leaves after it. Timing is repaired in the hook, after the SDC has been
+# read on the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export TIEQ_FUNC_SDC          = $(FLOW_DIR)/constraints/tieq_func.sdc

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] plan.tcl]
 
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
 # The one macro whose name matches, with its size in um
 proc find_macro {pattern} {
@@ -26,11 +25,40 @@ proc find_macro {pattern} {
     return [list $inst $width $height]
 }
 
-# Lower-left corner on the site and row grid, toward the core origin
+# M4 track grid in y, which the macros' signal pins must meet
+set tech        [ord::get_db_tech]
+set m4_grid     [$block findTrackGrid [$tech findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+set track_y0    [expr {$m4_origin / double($dbu)}]
+set track_pitch [expr {$m4_step / double($dbu)}]
+
+# Centre of the first signal pin on M4, from the macro's lower edge
+proc pin_offset {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                }
+            }
+        }
+    }
+    utl::error FLW 913 "[$inst getName] has no signal pin on M4."
+}
+
+# Lower-left corner: x on the site grid toward the core origin, y at or below
+# the request with the pins on M4 tracks. The pitch of the M4 tracks does not
+# divide the row height, so a macro on the row grid can miss them.
 proc place_on_grid {inst x y orientation} {
-    upvar core_x0 core_x0 core_y0 core_y0 site_width site_width row_height row_height
+    upvar core_x0 core_x0 core_y0 core_y0 site_width site_width track_y0 track_y0 track_pitch track_pitch
     set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
-    set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
+    set offset [expr {[pin_offset $inst] - $track_y0}]
+    set y [expr {floor(($y + $offset) / $track_pitch + 1e-6) * $track_pitch - $offset}]
+    if {$y < $core_y0 - 1e-6} {
+        set y [expr {$y + $track_pitch}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     return [list $x $y]

@@ -3,6 +3,7 @@
 # ============================================================================
 # openroad -no_init -exit scripts/check_floorplan.tcl, with PLACED, SYNTH and
 # CONFIG naming the placed and synthesized databases and the ORFS config.
+# PATCH may name a script that edits the placed design before the checks.
 
 set failures 0
 proc verdict {name ok detail} {
@@ -58,6 +59,9 @@ foreach inst [[[$synthesized getChip] getBlock] getInsts] {
 }
 
 read_db $::env(PLACED)
+if {[info exists ::env(PATCH)]} {
+    source $::env(PATCH)
+}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 proc um {value} {
@@ -91,6 +95,8 @@ verdict "outline die"  [near $die_ratio 5.0 0.1] [format "%.1f x %.1f um, %.2f:1
 # ----------------------------------------------------------------------------
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set m4_grid    [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
 
 # name pattern, orientation (pins toward the logic), flush edge
 set macro_plan {
@@ -139,9 +145,21 @@ foreach {pattern orientation edge} $macro_plan {
 
     verdict "orientation" [expr {[$inst getOrient] eq $orientation}] "$name [$inst getOrient], planned $orientation"
     set column [expr {($x0 - $core_x0) / $site_width}]
-    set row    [expr {($y0 - $core_y0) / $row_height}]
-    verdict "grid" [expr {[near $column [expr {round($column)}] 1e-3] && [near $row [expr {round($row)}] 1e-3]}] \
-        [format "%s at (%.3f, %.3f), site %.2f, row %.2f" $name $x0 $y0 $column $row]
+    verdict "grid" [near $column [expr {round($column)}] 1e-3] [format "%s at (%.3f, %.3f), site %.2f" $name $x0 $y0 $column]
+
+    # Signal pins on M4 must be centred on an M4 track for pin access.
+    set off_track 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin_box [$iterm getBBox]
+        set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        incr pins
+        if {($centre - $m4_origin) % $m4_step != 0} {
+            incr off_track
+        }
+    }
+    verdict "pin tracks" [expr {$pins > 0 && $off_track == 0}] "$name: $off_track of $pins M4 pin shapes off the M4 tracks"
     verdict "fixed" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name [$inst getPlacementStatus]"
 
     switch $edge {

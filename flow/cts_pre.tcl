@@ -1,0 +1,31 @@
+# ============================================================================
+# cts_pre.tcl   clock wire model and macro clock pins before the tree
+# ============================================================================
+
+# The clock tree is routed on M4 and M5. The platform estimates clock wires at
+# M1-like resistance, which lengthens the tree's buffer spacing estimate.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, which clocked them well
+# ahead of the registers. Their clock pins leave the net here and join the
+# register tree in cts.tcl.
+set ::macro_clock_pins {}
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+        set net [$block findNet [get_full_name $source]]
+        if {$net eq "NULL"} {
+            utl::error FLW 921 "No net for the source of clock [get_name $clock]."
+        }
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend ::macro_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+                $iterm disconnect
+            }
+        }
+    }
+}
+utl::info FLW 922 "[llength $::macro_clock_pins] macro clock pins taken off the clock nets."
