@@ -75,6 +75,8 @@ final-checks:
 	python3 scripts/check_vt_share.py $(RESULTS)/6_final.v
 	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/report_clock_tree.tcl
+	! PATCH=tests/cases/macro_clock_open.tcl ODB=$(RESULTS)/6_final.odb \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/report_clock_tree.tcl > build/clock_tree_case.log
 	scripts/check_reset_x.sh
 
 clean-flow:

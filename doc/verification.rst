@@ -59,8 +59,8 @@ ring_framing       6,888    partial, over-long and foreign frames, unmapped and
                             read-only addresses, ring reset in mid-frame
 =================  =======  ==================================================
 
-3 Mutants and coverage
-======================
+3 Mutants, coverage and gate simulation
+=======================================
 
 On the default draw the runs catch 29 of 30 mutants over all modules and 20 of
 20 in control logic. The one survivor of the first draw (a bank write into the
@@ -69,9 +69,28 @@ to return the inverted old word on a read of the address being written, which
 the macros leave undefined. With ``--seed 2`` three mutants survive. One is the
 same bank case. The other two, a lost reset on the engine's write phase and a
 FIFO read on every cycle, change no output that the analysis could find.
-Coverage reached 99.6% of lines and 99.2% of branches in an informational run.
-The carrier table's default arm and the ``test_mode`` arms of the reset
-synchronizers are not reached.
+
+Coverage runs in CI (``make ci``) with the sign-off limit of 90% of lines and
+branches. The figures below come from ``signoff run signoff/tieq.toml --only
+coverage,gatesim``, run on the RTL of the RTL freeze.
+
+==========  ===============  =========================================
+Measure     Covered          Not reached
+==========  ===============  =========================================
+Lines       804 of 805       carrier table default arm
+Branches    497 of 500       carrier table default arm, ``test_mode``
+                             arms of the reset synchronizer (2)
+==========  ===============  =========================================
+
+The carrier table's default arm cannot be reached, because the quarter-wave
+angle is an offset of 0 to 255 or its complement of 1 to 256, and the case
+lists 0 to 256. ``test_mode`` is held at 0 by the
+bench (section 4).
+
+The same run simulated all eleven runs on the synthesized netlist from three
+random starts and from all ones, and all passed. Its final-netlist half ran on
+a global-route database of run R1, not on a final one; the whole sign-off run
+repeats it on the routed netlist (runs/).
 
 4 Known gaps
 ============

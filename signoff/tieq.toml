@@ -112,3 +112,22 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
+
+# Power: the workload run's activity, fed at the chip's bumps
+# Each rail's bumps stand 50 um apart in one row across the block's middle,
+# VDD at x = 25, 75 .. 225 um and VSS at x = 50, 100 .. 250 um. A bump's 16 um
+# pad lands on every M9 strap of its rail within 8 um of its centre.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9",  21.9, 26.6], ["M9",  27.1, 26.6], ["M9",  32.3, 26.6], ["M9",  68.7, 26.6],
+    ["M9",  73.9, 26.6], ["M9",  79.1, 26.6], ["M9", 120.7, 26.6], ["M9", 125.9, 26.6],
+    ["M9", 131.1, 26.6], ["M9", 167.5, 26.6], ["M9", 172.7, 26.6], ["M9", 177.9, 26.6],
+    ["M9", 219.5, 26.6], ["M9", 224.7, 26.6], ["M9", 229.9, 26.6],
+]
+sources.VSS = [
+    ["M9",  45.3, 26.6], ["M9",  50.5, 26.6], ["M9",  55.7, 26.6], ["M9",  92.1, 26.6],
+    ["M9",  97.3, 26.6], ["M9", 102.5, 26.6], ["M9", 107.7, 26.6], ["M9", 144.1, 26.6],
+    ["M9", 149.3, 26.6], ["M9", 154.5, 26.6], ["M9", 196.1, 26.6], ["M9", 201.3, 26.6],
+    ["M9", 206.5, 26.6], ["M9", 242.9, 26.6], ["M9", 248.1, 26.6], ["M9", 253.3, 26.6],
+]
