@@ -451,6 +451,34 @@ flops and never mixes clock domains, so it needs no lockup latch. Clock gates ar
 the kit's ICG cells, with the test enable driven by ``scan_en``. The RTL carries the
 scan ports with ``scan_out`` tied low. Chains are stitched after placement.
 
+6.8 Clock tree
+--------------
+
+Both clocks enter on the west edge. The tree builder builds one tree for the
+registers and one for the clock gates of each clock, from BUFx12 buffers, with
+clock wires estimated on M5 and routed on M4 and above. The macro clock pins
+are taken off the clock net before the tree is built, because the builder would
+otherwise give the 12 macros a tree of their own. Each macro then gets one
+BUFx4 beside its clock pins, fed from the register tree one level above the leaf
+of the nearest register. Its two clock pins load 25 fF each, which would slow
+a whole branch if they hung on a tree net directly.
+
+The tree of run R4 (runs/) is summarized below, at SS with placement parasitics,
+as ``scripts/report_clock_tree.tcl`` reports it.
+
+===================  ======  ===============  ==========
+Sinks of ``clk``     Count   Insertion (ps)   Skew (ps)
+===================  ======  ===============  ==========
+Registers            3,326   325 to 402       78
+Clock gates          15      222 to 307       85
+Macro clock pins     23      423 to 456       34
+===================  ======  ===============  ==========
+
+The macros are clocked about 75 ps after the register mean, not ahead of it as
+planned, because the BUFx4 with its 50 fF load is slower than a leaf buffer.
+Hold at the macro inputs is met by hold buffers. Feeding the macro buffers two
+levels above the leaf would put them ahead.
+
 7 Floorplan
 ===========
 

@@ -5,11 +5,15 @@
 # ----------------------------------------------------------------------------
 # Macro clock pins onto the register tree
 # ----------------------------------------------------------------------------
-# Each pin joins the tree one buffer above the leaf of the nearest register
-# whose clock reaches the pin's old net through tree buffers alone, so that no
-# clock gate lies between. The macros are then clocked one buffer delay ahead
-# of the registers, which eases their 50 ps hold at the inputs.
-set block [ord::get_db_block]
+# Each macro gets a clock buffer of its own beside its clock pins, fed from the
+# tree one level above the leaf of the nearest register. The pins load 25 fF
+# each, which would slow the whole branch if they hung on a tree net directly.
+# The buffer stands in for a leaf buffer, so the macro is clocked about with
+# the registers, whose clock reaches the pin's old net through tree buffers
+# alone, so that no clock gate lies between.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 proc clock_root {net} {
     while {1} {
@@ -37,10 +41,19 @@ foreach net [$block getNets] {
     lappend leaves [list $net [clock_root $net]]
 }
 
+# clock pins by macro
+set macro_pins [dict create]
 foreach pin $::macro_clock_pins {
     lassign $pin inst_name pin_name root_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [$iterm getAvgXY] found x y
+    dict lappend macro_pins $inst_name [list $pin_name $root_name]
+}
+
+dict for {inst_name pins} $macro_pins {
+    set inst [$block findInst $inst_name]
+    lassign [lindex $pins 0] pin_name root_name
+    lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+
+    # nearest register leaf of the same clock
     set best_net  NULL
     set best_dist 1e30
     foreach leaf $leaves {
@@ -58,21 +71,38 @@ foreach pin $::macro_clock_pins {
         }
     }
     if {$best_net eq "NULL"} {
-        utl::error FLW 923 "No register leaf of $root_name near $inst_name/$pin_name."
+        utl::error FLW 923 "No register leaf of $root_name near $inst_name."
     }
+
+    # one level up
     set leaf_buffer [[$best_net getFirstOutput] getInst]
     foreach input [$leaf_buffer getITerms] {
         if {[$input isInputSignal]} {
-            set parent [[$input getNet] getFirstOutput]
-            if {$parent ne "NULL" && [string match "BUF*" [[[$parent getInst] getMaster] getName]]} {
-                set best_net [$input getNet]
-            }
+            set parent [$input getNet]
         }
     }
-    $iterm connect $best_net
-    utl::info FLW 924 [format "%s/%s on %s, %.1f um from its nearest register" \
-        $inst_name $pin_name [$best_net getName] [expr {$best_dist / double([$block getDbUnitsPerMicron])}]]
+
+    # buffer outside the pin edge
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_[$inst getId]"]
+    set net [odb::dbNet_create $block "macro_clock_[$inst getId]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        [$inst findITerm [lindex $pin 0]] connect $net
+    }
+    set box [$inst getBBox]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        set bx [expr {[$box xMin] - 2 * $dbu - [$buffer_master getWidth]}]
+    } else {
+        set bx [expr {[$box xMax] + 2 * $dbu}]
+    }
+    $buffer setLocation $bx $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 924 [format "%s clocked by %s from %s, %.1f um from its nearest register" \
+        $inst_name [$buffer getName] [$parent getName] [expr {$best_dist / double($dbu)}]]
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Port budgets and repair

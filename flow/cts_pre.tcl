@@ -7,6 +7,14 @@
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
+# Tree builder arguments
+# ----------------------------------------------------------------------------
+# Registers behind the 20 clock gates were clocked up to 180 ps apart from the
+# free ones, so the builder balances levels across the gates too.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+                         -buf_list $::env(CTS_BUF_LIST)]
+
+# ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
 # The tree builder gives macros a tree of their own, which clocked them well

@@ -10,11 +10,12 @@ TIEQ Runs
 =======
 
 Runs P1 to P6 went from synthesis through detailed placement with 8 threads,
-and R1 took P6 on through the clock tree and global routing. Placement slack is
+and R1 took P6 on through the clock tree and global routing. R3 and R4 started
+again from the floorplan with the macros on the M4 tracks. Placement slack is
 setup and hold at SS from the func SDC with 5% derates (10% on the macros), on
-placement parasitics and ideal clocks; R1's slack is the flow's own after each
-repair. Overflow of the P runs is the global placer's estimate. No run has been
-routed in detail, so no DRC count exists yet.
+placement parasitics and ideal clocks. Slack at the clock tree and global route
+is the flow's own after each repair, with both corners loaded. Overflow of the
+P runs is the global placer's estimate.
 
 ====  =============  =========  ========  ========  ===========  =====  ==============  ======
 Run   Stage          WNS (ps)   TNS (ps)  Hold (ps) Overflow     DRC    Cell area um2   SLVT
@@ -28,6 +29,10 @@ P6    placement      -34.7      -191.7    -1.5      1.45% tiles  n/a    5,157 (s
 R1    clock tree     +0.7       0         +15.0     n/a          n/a    7,531           n/a
 R1    global route   -7.3       -11.3     +15.0     0            n/a    n/a             n/a
 R2    detailed route stopped    n/a       n/a       0 (global)   n/a    n/a             n/a
+R3    placement      -3.2       -3.2      -1.5      n/a          n/a    7,341           35.1%
+R3    clock tree     +24        0         +15.0     n/a          n/a    n/a             28.7%
+R4    clock tree     +17        0         +15.0     n/a          n/a    n/a             29.2%
+R4    global route   -1.9       -1.9      +15.0     0            n/a    7,926           n/a
 ====  =============  =========  ========  ========  ===========  =====  ==============  ======
 
 "n/a" marks a figure that was not recorded before the run's working folder was
@@ -44,3 +49,5 @@ reused.
   route, and why power recovery is off.
 * ``004_detailed_route_first.rst``: run R2, detailed routing stopped on macro
   pins off the M4 tracks.
+* ``005_clock_tree_macro_clocks.rst``: runs R3 and R4, macros on the track grid
+  and their clock pins on the register tree.

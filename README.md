@@ -21,17 +21,18 @@ review findings with the tests that cover them are in
 
 ## Status
 
-The design is not signed off. The RTL, reference model, testbench, constraints
-and the flow through detailed placement with scan chains are in place, and CI
-runs them. A first clock tree and global route exist (run R1). The clock tree
-of the plan, detailed routing, the whole sign-off run, RTL freeze and the
-kit-update ECO are still to come, and the SLVT share is over the frozen
-target (signoff/pending).
+The design is not signed off. RTL, reference model, testbench, constraints, scan,
+floorplan, power grid, clock tree and routing are in place, and CI runs the
+function checks and the flow through placement. The items still open stand in
+[signoff/pending](signoff/pending) with their figures and causes.
+
+RTL freeze is declared on the RTL of commit e5ac1c9 (`rtl/` and `design.json`),
+which runs P6 to R4 were built from. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 The table below compares the specification's targets with measured results.
 Bench figures come from `signoff run signoff/tieq.toml --only design,bench`,
-placement figures from run P6 of [runs/runs.rst](runs/runs.rst) (RTL of commit
-e5ac1c9).
+placement and layout figures from the runs of [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,11 +41,12 @@ e5ac1c9).
 | ADC to output | at most 7 cycles | 5 cycles | bench assertion |
 | Error to tap in use | at most 14 cycles | 12 cycles | bench assertion |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff ... --only mutants` |
+| Coverage | 90% of lines and branches | 99.9% and 99.4% | `signoff ... --only coverage` |
 | Cells | 48,000 planned (96,000 ceiling) | 41,762 at synthesis | run 001 |
 | Starting utilization | 52% | 52.5% | `scripts/check_floorplan.tcl` |
-| Placed setup slack at SS | at least -47 ps | -34.7 ps | run P6 |
-| Setup slack after global route | at least 0 | -7.3 ps (flow's own) | run R1 |
-| SLVT share | at most 32% (frozen target 29%) | 35.0% at placement, 31.0% after the tree, open | runs P6, R1 |
+| Placed setup slack at SS | at least -47 ps | -3.2 ps | run R3 |
+| Setup slack after global route | at least 0 | -1.9 ps (flow's own) | run R4 |
+| SLVT share | at most 32% (frozen target 29%) | 29.2% after the tree | run R4 |
 | Scan chains | at most 250 flops | 32 chains, at most 132 flops | `scripts/check_scan_shift.sh` |
 | Static IR drop | at most 3% per rail | not measured yet | |
 
@@ -56,22 +58,24 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the bench and
-mutants beside the flow through detailed placement, then the early sign-off on
-the placed database and the project's own checks. The commands are listed
-below.
+The test command is `make ci`, which `.ci/run` calls. It runs the bench,
+mutants and coverage beside the flow through detailed placement, then the early
+sign-off on the placed database and the project's own checks, each also on its
+failing case. The commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | bench and mutants, flow through placement, early sign-off, floorplan, scan shift and SLVT checks with their failing cases |
-| `make synth`, `make floorplan`, `make place`, `make route` | flow stages, each saving its database under `build/flow` |
+| `make ci` | bench, mutants and coverage, flow through placement, early sign-off, floorplan, scan shift, SLVT and reset checks with their failing cases |
+| `make synth`, `make floorplan`, `make place`, `make route`, `make final` | flow stages, each saving its database under `build/flow`; a stage whose inputs changed in content runs again with every later one |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets on the placed database |
+| `make check-floorplan` | floorplan, pin, macro, track, layer and scan-chain targets on the placed database |
 | `make check-scan` | a shift through every scan chain of the placed netlist |
-| `make signoff` | the whole sign-off run on the final database |
+| `make final-checks` | the project's own checks on the final database: floorplan targets, scan shift, SLVT share, clock skew and insertion delay, four-state reset |
+| `make signoff` | rebuilds from synthesis to GDS, then runs `signoff run signoff/tieq.toml` and `make final-checks` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed
 files. Checks of the project's own cover only what `signoff` does not measure:
 `scripts/check_floorplan.tcl`, `scripts/check_scan_shift.sh`,
-`scripts/check_vt_share.py`, `scripts/report_placed_timing.tcl` and the
-four-state reset simulation `tests/benches/tieq_reset_x_tb.v`.
+`scripts/check_vt_share.py`, `scripts/report_clock_tree.tcl`,
+`scripts/report_placed_timing.tcl` and the four-state reset simulation
+`tests/benches/tieq_reset_x_tb.v` (`scripts/check_reset_x.sh`).
