@@ -199,3 +199,54 @@ again against the requirements. The faults found are listed below.
      - medium
      - 12 hold stages, 8 cycles of waiting (specification 9.3).
      - ``test=history_reach``: a burst of 8 errors at D = 250 cycles.
+
+4 Clock plan review
+===================
+
+The clock tree of section 6.8 clocks the macros about 75 ps after the register
+mean, where the plan had them ahead of it. That change was reviewed against the
+requirements and the changed specification alone. The reviewer's figures come
+from a synthesis of its own with ideal clocks at the tree's arrivals, so they
+compare the two clockings rather than predict the routed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The FIFO head drives the history check and the update start in the
+       cycle it is read, into registers clocked up to 131 ps before the FIFO.
+       Those paths lose 111 to 166 ps of the budget they had in the plan.
+     - high
+     - Timing repair after the tree sees the built clocks and met setup there
+       (run R4). Feeding the FIFO's clock buffer two levels above the leaf
+       would give the budget back, and is the next tree change.
+     - Setup of the whole sign-off run (runs/).
+   * - C2
+     - Before the tree the SDC gives the macro clock pins no latency, so
+       synthesis and placement repair see the FIFO-head paths about 76 ps
+       looser than the built tree gives them.
+     - medium
+     - None yet. The repair after the tree and after global routing closes
+       them at the cost of repair time.
+     - Setup of the whole sign-off run (runs/).
+   * - C3
+     - Macro inputs need 50 ps of hold against a clock that arrives after the
+       registers, so a few thousand hold buffers stand at the macro inputs
+       instead of almost none.
+     - low
+     - Accepted. They are counted in the utilization and listed in runs/.
+     - Hold of the whole sign-off run, ``scripts/check_floorplan.tcl``
+       (utilization).
+   * - C4
+     - The set-pointer flip must not reach the bank read address before the
+       macro's clock plus its hold time, or the filter reads the set being
+       written on that edge.
+     - low
+     - Met by the hold repair at the macro inputs.
+     - Hold of the whole sign-off run.

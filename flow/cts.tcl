@@ -6,11 +6,11 @@
 # Macro clock pins onto the register tree
 # ----------------------------------------------------------------------------
 # Each macro gets a clock buffer of its own beside its clock pins, fed from the
-# tree one level above the leaf of the nearest register. The pins load 25 fF
-# each, which would slow the whole branch if they hung on a tree net directly.
-# The buffer stands in for a leaf buffer, so the macro is clocked about with
-# the registers, whose clock reaches the pin's old net through tree buffers
-# alone, so that no clock gate lies between.
+# tree one level above the leaf of the nearest register whose clock reaches the
+# pin's old net through tree buffers alone, so that no clock gate lies between.
+# The pins load 25 fF each, which would slow the whole branch if they hung on a
+# tree net directly. The BUFx4 with that load is slower than a leaf buffer, so
+# the macros are clocked about 75 ps after the registers.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
