@@ -70,6 +70,25 @@ Power recovery then moved 5,276 cells to a slower Vt in 22 minutes, and the
 SLVT share after the tree fell from 35.1% at placement to 29.2% of 46,937
 cells.
 
+Trial T1: macro buffers two levels up
+=====================================
+
+To answer the review's finding C1 (doc/design_review.rst), trial T1 repeated
+R4's tree from the same placed database with each macro buffer fed two levels
+above the register leaf, and without power recovery. The macros moved to 22 ps
+after the register mean and the hold buffers fell to 4,466, but the extra
+inputs on the upper tree nets raised the register skew to 98 ps:
+
+.. code-block:: text
+
+   Clock clk      count      min     mean      max     skew
+   register        3326    324.6    374.1    422.9     98.3
+   macro             23    380.1    396.4    417.7     37.6
+   [INFO RSZ-0032] Inserted 4466 hold buffers.
+
+T1 was not routed. R4's tree stays in the flow until the tree is rebuilt with
+the macros ahead and the register skew kept.
+
 Global route of R4
 ==================
 

@@ -33,6 +33,7 @@ R3    placement      -3.2       -3.2      -1.5      n/a          n/a    7,341   
 R3    clock tree     +24        0         +15.0     n/a          n/a    n/a             28.7%
 R4    clock tree     +17        0         +15.0     n/a          n/a    n/a             29.2%
 R4    global route   -1.9       -1.9      +15.0     0            n/a    7,926           n/a
+T1    clock tree     +17        0         +15.0     n/a          n/a    n/a             31.5%
 ====  =============  =========  ========  ========  ===========  =====  ==============  ======
 
 "n/a" marks a figure that was not recorded before the run's working folder was
