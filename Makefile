@@ -10,7 +10,7 @@ CORES     ?= 8
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(CORES)
 
-.PHONY: synth floorplan place route final early signoff final-checks check-floorplan check-floorplan-cases check-scan check-scan-cases check-reset-x clean-flow
+.PHONY: synth floorplan place route final eco early signoff final-checks final-floorplan final-scan final-vt final-clock-tree final-clock-tree-case check-floorplan check-floorplan-cases check-scan check-scan-cases check-reset-x clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -32,6 +32,19 @@ route: place
 
 final: route
 	$(ORFS) finish
+
+# Timing repair on the routed database, in a variant of its own that starts
+# from copies of the base variant's final database and SDC
+ECO_RESULTS = $(WORK)/results/asap7/tieq/eco
+ORFS_ECO    = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF=$(RESULTS)/6_final.spef
+	$(ORFS_ECO) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -68,16 +81,31 @@ signoff: final
 	$(MAKE) final-checks || status=1; \
 	exit $$status
 
+FINAL_CHECKS = final-floorplan final-scan final-vt final-clock-tree final-clock-tree-case check-reset-x
+
 final-checks:
+	$(MAKE) -k $(FINAL_CHECKS)
+
+final-floorplan:
 	CONFIG=flow/config.mk PLACED=$(RESULTS)/6_final.odb SYNTH=$(RESULTS)/1_synth.odb \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+final-scan:
 	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb
+
+final-vt:
 	python3 scripts/check_vt_share.py $(RESULTS)/6_final.v
+
+final-clock-tree:
 	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/report_clock_tree.tcl
+
+# The clock-tree report must fail on an open macro clock pin.
+final-clock-tree-case:
+	mkdir -p build/cases
 	! PATCH=tests/cases/macro_clock_open.tcl ODB=$(RESULTS)/6_final.odb \
-	    openroad -no_init -no_splash -exit -threads 4 scripts/report_clock_tree.tcl > build/clock_tree_case.log
-	scripts/check_reset_x.sh
+	    openroad -no_init -no_splash -exit -threads 4 scripts/report_clock_tree.tcl > build/cases/clock_tree.log
+	grep -q "unconnected" build/cases/clock_tree.log
 
 clean-flow:
 	$(ORFS) clean_all

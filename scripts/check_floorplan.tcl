@@ -374,17 +374,22 @@ verdict "scan enable" [expr {$loose == 0}] "$loose scan flops whose SE is not on
 
 # Chains are checked once they are stitched: each scan_in reaches 1 to 250
 # flops, through buffers, and every scan flop is on a chain.
+# Repair may put several buffers on a flop's output, so every buffer branch is
+# searched for the next scan input.
 proc next_scan_flop {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set buffer ""
+    set nets [list $net]
+    for {set count 0} {$count < 256 && [llength $nets] > 0} {incr count} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { set buffer $inst }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
+            }
         }
-        if {$buffer eq ""} { return "" }
-        set net [[$buffer findITerm Y] getNet]
     }
     return ""
 }

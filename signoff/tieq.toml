@@ -114,20 +114,52 @@ input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
 # Power: the workload run's activity, fed at the chip's bumps
-# Each rail's bumps stand 50 um apart in one row across the block's middle,
-# VDD at x = 25, 75 .. 225 um and VSS at x = 50, 100 .. 250 um. A bump's 16 um
-# pad lands on every M9 strap of its rail within 8 um of its centre.
+# Each rail's bumps stand 50 um apart in one row across the block's middle
+# (y = 26.6 um), VDD at x = 25, 75 .. 225 um and VSS at x = 50, 100 .. 250 um.
+# A bump's 16 um square pad lands on every M9 strap of its rail within 8 um of
+# its centre, fed here at five points 4 um apart along each strap.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9",  21.9, 26.6], ["M9",  27.1, 26.6], ["M9",  32.3, 26.6], ["M9",  68.7, 26.6],
-    ["M9",  73.9, 26.6], ["M9",  79.1, 26.6], ["M9", 120.7, 26.6], ["M9", 125.9, 26.6],
-    ["M9", 131.1, 26.6], ["M9", 167.5, 26.6], ["M9", 172.7, 26.6], ["M9", 177.9, 26.6],
-    ["M9", 219.5, 26.6], ["M9", 224.7, 26.6], ["M9", 229.9, 26.6],
+    ["M9",  21.9, 18.6], ["M9",  21.9, 22.6], ["M9",  21.9, 26.6], ["M9",  21.9, 30.6],
+    ["M9",  21.9, 34.6], ["M9",  27.1, 18.6], ["M9",  27.1, 22.6], ["M9",  27.1, 26.6],
+    ["M9",  27.1, 30.6], ["M9",  27.1, 34.6], ["M9",  32.3, 18.6], ["M9",  32.3, 22.6],
+    ["M9",  32.3, 26.6], ["M9",  32.3, 30.6], ["M9",  32.3, 34.6], ["M9",  68.7, 18.6],
+    ["M9",  68.7, 22.6], ["M9",  68.7, 26.6], ["M9",  68.7, 30.6], ["M9",  68.7, 34.6],
+    ["M9",  73.9, 18.6], ["M9",  73.9, 22.6], ["M9",  73.9, 26.6], ["M9",  73.9, 30.6],
+    ["M9",  73.9, 34.6], ["M9",  79.1, 18.6], ["M9",  79.1, 22.6], ["M9",  79.1, 26.6],
+    ["M9",  79.1, 30.6], ["M9",  79.1, 34.6], ["M9", 120.7, 18.6], ["M9", 120.7, 22.6],
+    ["M9", 120.7, 26.6], ["M9", 120.7, 30.6], ["M9", 120.7, 34.6], ["M9", 125.9, 18.6],
+    ["M9", 125.9, 22.6], ["M9", 125.9, 26.6], ["M9", 125.9, 30.6], ["M9", 125.9, 34.6],
+    ["M9", 131.1, 18.6], ["M9", 131.1, 22.6], ["M9", 131.1, 26.6], ["M9", 131.1, 30.6],
+    ["M9", 131.1, 34.6], ["M9", 167.5, 18.6], ["M9", 167.5, 22.6], ["M9", 167.5, 26.6],
+    ["M9", 167.5, 30.6], ["M9", 167.5, 34.6], ["M9", 172.7, 18.6], ["M9", 172.7, 22.6],
+    ["M9", 172.7, 26.6], ["M9", 172.7, 30.6], ["M9", 172.7, 34.6], ["M9", 177.9, 18.6],
+    ["M9", 177.9, 22.6], ["M9", 177.9, 26.6], ["M9", 177.9, 30.6], ["M9", 177.9, 34.6],
+    ["M9", 219.5, 18.6], ["M9", 219.5, 22.6], ["M9", 219.5, 26.6], ["M9", 219.5, 30.6],
+    ["M9", 219.5, 34.6], ["M9", 224.7, 18.6], ["M9", 224.7, 22.6], ["M9", 224.7, 26.6],
+    ["M9", 224.7, 30.6], ["M9", 224.7, 34.6], ["M9", 229.9, 18.6], ["M9", 229.9, 22.6],
+    ["M9", 229.9, 26.6], ["M9", 229.9, 30.6], ["M9", 229.9, 34.6],
 ]
 sources.VSS = [
-    ["M9",  45.3, 26.6], ["M9",  50.5, 26.6], ["M9",  55.7, 26.6], ["M9",  92.1, 26.6],
-    ["M9",  97.3, 26.6], ["M9", 102.5, 26.6], ["M9", 107.7, 26.6], ["M9", 144.1, 26.6],
-    ["M9", 149.3, 26.6], ["M9", 154.5, 26.6], ["M9", 196.1, 26.6], ["M9", 201.3, 26.6],
-    ["M9", 206.5, 26.6], ["M9", 242.9, 26.6], ["M9", 248.1, 26.6], ["M9", 253.3, 26.6],
+    ["M9",  45.3, 18.6], ["M9",  45.3, 22.6], ["M9",  45.3, 26.6], ["M9",  45.3, 30.6],
+    ["M9",  45.3, 34.6], ["M9",  50.5, 18.6], ["M9",  50.5, 22.6], ["M9",  50.5, 26.6],
+    ["M9",  50.5, 30.6], ["M9",  50.5, 34.6], ["M9",  55.7, 18.6], ["M9",  55.7, 22.6],
+    ["M9",  55.7, 26.6], ["M9",  55.7, 30.6], ["M9",  55.7, 34.6], ["M9",  92.1, 18.6],
+    ["M9",  92.1, 22.6], ["M9",  92.1, 26.6], ["M9",  92.1, 30.6], ["M9",  92.1, 34.6],
+    ["M9",  97.3, 18.6], ["M9",  97.3, 22.6], ["M9",  97.3, 26.6], ["M9",  97.3, 30.6],
+    ["M9",  97.3, 34.6], ["M9", 102.5, 18.6], ["M9", 102.5, 22.6], ["M9", 102.5, 26.6],
+    ["M9", 102.5, 30.6], ["M9", 102.5, 34.6], ["M9", 107.7, 18.6], ["M9", 107.7, 22.6],
+    ["M9", 107.7, 26.6], ["M9", 107.7, 30.6], ["M9", 107.7, 34.6], ["M9", 144.1, 18.6],
+    ["M9", 144.1, 22.6], ["M9", 144.1, 26.6], ["M9", 144.1, 30.6], ["M9", 144.1, 34.6],
+    ["M9", 149.3, 18.6], ["M9", 149.3, 22.6], ["M9", 149.3, 26.6], ["M9", 149.3, 30.6],
+    ["M9", 149.3, 34.6], ["M9", 154.5, 18.6], ["M9", 154.5, 22.6], ["M9", 154.5, 26.6],
+    ["M9", 154.5, 30.6], ["M9", 154.5, 34.6], ["M9", 196.1, 18.6], ["M9", 196.1, 22.6],
+    ["M9", 196.1, 26.6], ["M9", 196.1, 30.6], ["M9", 196.1, 34.6], ["M9", 201.3, 18.6],
+    ["M9", 201.3, 22.6], ["M9", 201.3, 26.6], ["M9", 201.3, 30.6], ["M9", 201.3, 34.6],
+    ["M9", 206.5, 18.6], ["M9", 206.5, 22.6], ["M9", 206.5, 26.6], ["M9", 206.5, 30.6],
+    ["M9", 206.5, 34.6], ["M9", 242.9, 18.6], ["M9", 242.9, 22.6], ["M9", 242.9, 26.6],
+    ["M9", 242.9, 30.6], ["M9", 242.9, 34.6], ["M9", 248.1, 18.6], ["M9", 248.1, 22.6],
+    ["M9", 248.1, 26.6], ["M9", 248.1, 30.6], ["M9", 248.1, 34.6], ["M9", 253.3, 18.6],
+    ["M9", 253.3, 22.6], ["M9", 253.3, 26.6], ["M9", 253.3, 30.6], ["M9", 253.3, 34.6],
 ]
