@@ -43,7 +43,7 @@ eco: final
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF=$(RESULTS)/6_final.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(ORFS_ECO) do-6_report do-gds
 
 # ----------------------------------------------------------------------------

@@ -71,8 +71,8 @@ same bank case. The other two, a lost reset on the engine's write phase and a
 FIFO read on every cycle, change no output that the analysis could find.
 
 Coverage runs in CI (``make ci``) with the sign-off limit of 90% of lines and
-branches. The figures below come from ``signoff run signoff/tieq.toml --only
-coverage,gatesim``, run on the RTL of the RTL freeze.
+branches. The figures below come from the whole sign-off run of R4, on the RTL
+of the RTL freeze.
 
 ==========  ===============  =========================================
 Measure     Covered          Not reached
@@ -87,10 +87,10 @@ angle is an offset of 0 to 255 or its complement of 1 to 256, and the case
 lists 0 to 256. ``test_mode`` is held at 0 by the
 bench (section 4).
 
-The same run simulated all eleven runs on the synthesized netlist from three
-random starts and from all ones, and all passed. Its final-netlist half ran on
-a global-route database of run R1, not on a final one; the whole sign-off run
-repeats it on the routed netlist (runs/).
+The whole sign-off run of R4 (runs/006) simulated all eleven runs on the
+synthesized netlist and on the routed final netlist, each from three random
+starts and from all ones, and all passed. It also caught 30 of 30 mutants and
+20 of 20 in control logic on the default draw.
 
 4 Known gaps
 ============

@@ -15,7 +15,10 @@ again from the floorplan with the macros on the M4 tracks. Placement slack is
 setup and hold at SS from the func SDC with 5% derates (10% on the macros), on
 placement parasitics and ideal clocks. Slack at the clock tree and global route
 is the flow's own after each repair, with both corners loaded. Overflow of the
-P runs is the global placer's estimate.
+P runs is the global placer's estimate. R4's detailed-route slack is the flow's
+final report, and its sign-off row is ``signoff run`` at SS (setup) and FF
+(hold) with 5% derates on extracted parasitics; its DRC column counts the
+router's markers and the deck's violations outside the stock rules.
 
 ====  =============  =========  ========  ========  ===========  =====  ==============  ======
 Run   Stage          WNS (ps)   TNS (ps)  Hold (ps) Overflow     DRC    Cell area um2   SLVT
@@ -34,6 +37,8 @@ R3    clock tree     +24        0         +15.0     n/a          n/a    n/a     
 R4    clock tree     +17        0         +15.0     n/a          n/a    n/a             29.2%
 R4    global route   -1.9       -1.9      +15.0     0            n/a    7,926           n/a
 T1    clock tree     +17        0         +15.0     n/a          n/a    n/a             31.5%
+R4    detailed route -46.4      -260.7    n/a       0 (global)   0      n/a             29.6%
+R4    sign-off       -41.2      n/a       +8.2      n/a          0      5,874           29.6%
 ====  =============  =========  ========  ========  ===========  =====  ==============  ======
 
 "n/a" marks a figure that was not recorded before the run's working folder was
@@ -51,4 +56,7 @@ reused.
 * ``004_detailed_route_first.rst``: run R2, detailed routing stopped on macro
   pins off the M4 tracks.
 * ``005_clock_tree_macro_clocks.rst``: runs R3 and R4, macros on the track grid
-  and their clock pins on the register tree.
+  and their clock pins on the register tree, and trial T1.
+* ``006_routed_signoff_first.rst``: detailed route of R4 and the first whole
+  sign-off run, with every miss and its cause.
+* ``signoff.csv``: figures recorded by that sign-off run (``--record``).

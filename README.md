@@ -12,7 +12,7 @@ delayed LMS from the demodulator's slicer errors. A 100 MHz register ring sets t
 step size and freeze, loads and reads taps, and reads status. The block is flat,
 about 42,000 cells and 12 SRAM macros on ASAP7, timed at SS 0.63 V 100 C.
 
-![placed layout](runs/layout.png)
+![routed layout of run R4](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 ring frames and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -21,18 +21,24 @@ review findings with the tests that cover them are in
 
 ## Status
 
-The design is not signed off. RTL, reference model, testbench, constraints, scan,
-floorplan, power grid, clock tree and routing are in place, and CI runs the
-function checks and the flow through placement. The items still open stand in
-[signoff/pending](signoff/pending) with their figures and causes.
+The design is not signed off. RTL, reference model, testbench, constraints,
+scan, floorplan, power grid, clock tree and routing are in place, and a routed,
+filled database and GDS exist (run R4). The whole sign-off run on it
+(`signoff run signoff/tieq.toml`, record
+[runs/006](runs/006_routed_signoff_first.rst)) gave SIGNOFF FAIL: 24 checks
+passed, and setup at SS, port skew at one chain head, slew, port buffers on
+nine scan inputs and static IR drop failed. Each miss stands in
+[signoff/pending](signoff/pending) with its figure and cause. `make eco` runs
+the timing and electrical repair on the routed database (`flow/eco.tcl`),
+which has not yet given a signed-off database.
 
 RTL freeze is declared on the RTL of commit e5ac1c9 (`rtl/` and `design.json`),
-which runs P6 to R4 were built from. Later RTL changes need a reason from a
+from which runs P6 to R4 were built. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The table below compares the specification's targets with measured results.
 Bench figures come from `signoff run signoff/tieq.toml --only design,bench`,
-placement and layout figures from the runs of [runs/runs.rst](runs/runs.rst).
+layout figures from the runs of [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,15 +46,17 @@ placement and layout figures from the runs of [runs/runs.rst](runs/runs.rst).
 | Phase updates | at least 249.4 per 1,000 cycles | 250.0 | bench `test=workload` |
 | ADC to output | at most 7 cycles | 5 cycles | bench assertion |
 | Error to tap in use | at most 14 cycles | 12 cycles | bench assertion |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff ... --only mutants` |
-| Coverage | 90% of lines and branches | 99.9% and 99.4% | `signoff ... --only coverage` |
-| Cells | 48,000 planned (96,000 ceiling) | 41,762 at synthesis | run 001 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off run R4 |
+| Coverage | 90% of lines and branches | 99.9% and 99.4% | sign-off run R4 |
+| Cells | 48,000 planned (96,000 ceiling) | 41,762 at synthesis, 47,266 placed | run 001, sign-off run R4 |
 | Starting utilization | 52% | 52.5% | `scripts/check_floorplan.tcl` |
-| Placed setup slack at SS | at least -47 ps | -3.2 ps | run R3 |
-| Setup slack after global route | at least 0 | -1.9 ps (flow's own) | run R4 |
-| SLVT share | at most 32% (frozen target 29%) | 29.2% after the tree | run R4 |
-| Scan chains | at most 250 flops | 32 chains, at most 132 flops | `scripts/check_scan_shift.sh` |
-| Static IR drop | at most 3% per rail | not measured yet | |
+| Setup slack at SS | at least 0 | -22.8 ps (registers), -41.2 ps (`scan_out[23]`), open | sign-off run R4 |
+| Hold slack | at least 0 | +8.2 ps (FF) | sign-off run R4 |
+| Setup and hold uncertainty | 28 ps and 8 ps | in the SDC, checked by sign-off | sign-off run R4 |
+| SLVT share | at most 32% (frozen target 29%) | 29.6% | `scripts/check_vt_share.py`, run R4 |
+| Scan chains | at most 250 flops | 32 chains, at most 132 flops, shift passes | `scripts/check_scan_shift.sh`, run R4 |
+| Static IR drop | at most 3% per rail | 4.15% VDD, 3.77% VSS, open | `signoff ... --only power,ir`, run R4 |
+| DRC, LVS, routing | clean | 0, passed, 0 markers | sign-off run R4 |
 
 ## Tools
 
@@ -71,6 +79,7 @@ failing case. The commands are listed below.
 | `make check-floorplan` | floorplan, pin, macro, track, layer and scan-chain targets on the placed database |
 | `make check-scan` | a shift through every scan chain of the placed netlist |
 | `make final-checks` | the project's own checks on the final database: floorplan targets, scan shift, SLVT share, clock skew and insertion delay, four-state reset |
+| `make eco` | timing and electrical repair on the routed database, in the flow variant `eco` |
 | `make signoff` | rebuilds from synthesis to GDS, then runs `signoff run signoff/tieq.toml` and `make final-checks` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed
