@@ -42,8 +42,8 @@ eco: final
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco ECO_SPEF=$(RESULTS)/6_final.spef
 	$(ORFS_ECO) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
@@ -73,9 +73,9 @@ check-scan-cases: place
 check-reset-x:
 	scripts/check_reset_x.sh
 
-# Sign-off of the final database, then the project's own checks on it. Both
-# run even when the first fails.
-signoff: final
+# Sign-off of the database after the ECO, then the project's own checks on
+# it. Both run even when the first fails.
+signoff: eco
 	status=0; \
 	signoff run signoff/tieq.toml || status=1; \
 	$(MAKE) final-checks || status=1; \
@@ -87,23 +87,23 @@ final-checks:
 	$(MAKE) -k $(FINAL_CHECKS)
 
 final-floorplan:
-	CONFIG=flow/config.mk PLACED=$(RESULTS)/6_final.odb SYNTH=$(RESULTS)/1_synth.odb \
+	CONFIG=flow/config.mk PLACED=$(ECO_RESULTS)/6_final.odb SYNTH=$(RESULTS)/1_synth.odb \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 
 final-scan:
-	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb
+	scripts/check_scan_shift.sh $(ECO_RESULTS)/6_final.odb
 
 final-vt:
-	python3 scripts/check_vt_share.py $(RESULTS)/6_final.v
+	python3 scripts/check_vt_share.py $(ECO_RESULTS)/6_final.v
 
 final-clock-tree:
-	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/report_clock_tree.tcl
 
 # The clock-tree report must fail on an open macro clock pin.
 final-clock-tree-case:
 	mkdir -p build/cases
-	! PATCH=tests/cases/macro_clock_open.tcl ODB=$(RESULTS)/6_final.odb \
+	! PATCH=tests/cases/macro_clock_open.tcl ODB=$(ECO_RESULTS)/6_final.odb \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/report_clock_tree.tcl > build/cases/clock_tree.log
 	grep -q "unconnected" build/cases/clock_tree.log
 

@@ -39,6 +39,7 @@ R4    global route   -1.9       -1.9      +15.0     0            n/a    7,926   
 T1    clock tree     +17        0         +15.0     n/a          n/a    n/a             31.5%
 R4    detailed route -46.4      -260.7    n/a       0 (global)   0      n/a             29.6%
 R4    sign-off       -41.2      n/a       +8.2      n/a          0      5,874           29.6%
+E8    sign-off       -6.5       -6.5      n/a       n/a          n/a    n/a             29.8%
 ====  =============  =========  ========  ========  ===========  =====  ==============  ======
 
 "n/a" marks a figure that was not recorded before the run's working folder was
@@ -60,3 +61,5 @@ reused.
 * ``006_routed_signoff_first.rst``: detailed route of R4 and the first whole
   sign-off run, with every miss and its cause.
 * ``signoff.csv``: figures recorded by that sign-off run (``--record``).
+* ``007_eco_vt_swap.rst``: the timing ECO on R4's routed database, attempts E1
+  to E8.

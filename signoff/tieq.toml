@@ -6,14 +6,15 @@ include = "signoff/tieq.limits.toml"
 design  = "design.json"
 patience = 4
 
-# A placed database may stand in for the final one while working (-D odb=...)
+# The flow variant to judge: eco, the routed database after make eco, or base
+# before it (-D variant=base)
 [vars]
-odb = "build/flow/results/asap7/tieq/base/6_final.odb"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/tieq/base/1_2_yosys.v"
-odb   = "$odb"
-gds   = "build/flow/results/asap7/tieq/base/6_final.gds"
+odb   = "build/flow/results/asap7/tieq/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/tieq/$variant/6_final.gds"
 
 # Memories: kit macros with own behavioral models
 [[macro]]

@@ -27,10 +27,12 @@ filled database and GDS exist (run R4). The whole sign-off run on it
 (`signoff run signoff/tieq.toml`, record
 [runs/006](runs/006_routed_signoff_first.rst)) gave SIGNOFF FAIL: 24 checks
 passed, and setup at SS, port skew at one chain head, slew, port buffers on
-nine scan inputs and static IR drop failed. Each miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. `make eco` runs
-the timing and electrical repair on the routed database (`flow/eco.tcl`),
-which has not yet given a signed-off database.
+nine scan inputs and static IR drop failed. `make eco` then swaps the Vt of
+cells on the failing paths on the routed database (`flow/eco.tcl`, record
+[runs/007](runs/007_eco_vt_swap.rst)), which left one setup miss of 6.5 ps.
+Repairs that add cells or wires on the routed database stop in the tools and
+remain open. Each miss stands in [signoff/pending](signoff/pending) with its
+figure and cause.
 
 RTL freeze is declared on the RTL of commit e5ac1c9 (`rtl/` and `design.json`),
 from which runs P6 to R4 were built. Later RTL changes need a reason from a
@@ -50,10 +52,10 @@ layout figures from the runs of [runs/runs.rst](runs/runs.rst).
 | Coverage | 90% of lines and branches | 99.9% and 99.4% | sign-off run R4 |
 | Cells | 48,000 planned (96,000 ceiling) | 41,762 at synthesis, 47,266 placed | run 001, sign-off run R4 |
 | Starting utilization | 52% | 52.5% | `scripts/check_floorplan.tcl` |
-| Setup slack at SS | at least 0 | -22.8 ps (registers), -41.2 ps (`scan_out[23]`), open | sign-off run R4 |
+| Setup slack at SS | at least 0 | -6.5 ps at 1 endpoint after the ECO (-22.8 ps before), open | sign-off runs E8 and R4 |
 | Hold slack | at least 0 | +8.2 ps (FF) | sign-off run R4 |
 | Setup and hold uncertainty | 28 ps and 8 ps | in the SDC, checked by sign-off | sign-off run R4 |
-| SLVT share | at most 32% (frozen target 29%) | 29.6% | `scripts/check_vt_share.py`, run R4 |
+| SLVT share | at most 32% (frozen target 29%) | 29.8% | `scripts/check_vt_share.py`, run E8 |
 | Scan chains | at most 250 flops | 32 chains, at most 132 flops, shift passes | `scripts/check_scan_shift.sh`, run R4 |
 | Static IR drop | at most 3% per rail | 4.15% VDD, 3.77% VSS, open | `signoff ... --only power,ir`, run R4 |
 | DRC, LVS, routing | clean | 0, passed, 0 markers | sign-off run R4 |
