@@ -64,3 +64,24 @@ fans out to the 55 product inputs of the update engine, and its cells are
 already at their fastest Vt. Registering copies of the rotated error in the
 engine, or a rerun with the macro clock buffers fed higher in the tree (trial
 T1, record 005), is the next step. The SLVT share rose from 29.57% to 29.78%.
+
+Sign-off of E8
+==============
+
+``signoff run signoff/tieq.toml -D variant=eco`` ran the checks that a Vt swap
+can move (slack, clocks, electrical, equiv, structure, crossings, placement,
+grid, routing, drc, lvs, gatesim). All passed but these:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.006523 ns (at least 0), u_error_mapper/rotated_error[1]$_DFFE_PP_/QN
+        to u_update_engine/products[44]$_DFF_P_/D; 1 of 7892 endpoints miss
+   fail port_skew/func/SS/clk: 0.056346 ns (at most 0.047059), u_update_engine/oldest_word[10]$_DFF_P_/CLK
+   fail slew/func/SS: 100 pins over; worst _3929_/B 0.4093 ns (at most 0.32)
+   fail port_buffers: 9 ports meet logic with no buffer or pad between
+
+The output miss at ``scan_out[23]`` is gone, hold still passes at every corner,
+and routing, DRC and LVS stay clean. ``make final-checks`` passed on E8 (scan
+shift through all 32 chains, SLVT share 29.78%, register skew 93.8 ps). The
+checks that a Vt swap cannot move (bench, mutants, coverage, power, drop) were
+not run again.

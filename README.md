@@ -80,9 +80,9 @@ failing case. The commands are listed below.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan, pin, macro, track, layer and scan-chain targets on the placed database |
 | `make check-scan` | a shift through every scan chain of the placed netlist |
-| `make final-checks` | the project's own checks on the final database: floorplan targets, scan shift, SLVT share, clock skew and insertion delay, four-state reset |
-| `make eco` | timing and electrical repair on the routed database, in the flow variant `eco` |
-| `make signoff` | rebuilds from synthesis to GDS, then runs `signoff run signoff/tieq.toml` and `make final-checks` |
+| `make final-checks` | the project's own checks on the database after the ECO: floorplan targets, scan shift, SLVT share, clock skew and insertion delay, four-state reset |
+| `make eco` | Vt swap on the failing paths of the routed database, in the flow variant `eco` |
+| `make signoff` | rebuilds from synthesis to GDS and through the ECO, then runs `signoff run signoff/tieq.toml` and `make final-checks` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed
 files. Checks of the project's own cover only what `signoff` does not measure:
