@@ -205,7 +205,7 @@ again against the requirements. The faults found are listed below.
 
 The clock tree of section 6.8 clocks the macros about 75 ps after the register
 mean, where the plan had them ahead of it. That change was reviewed against the
-requirements and the changed specification alone. The reviewer's figures come
+requirements and the changed specification alone. The review's figures come
 from a synthesis of its own with ideal clocks at the tree's arrivals, so they
 compare the two clockings rather than predict the routed design.
 
