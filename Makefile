@@ -33,9 +33,10 @@ route: place
 final: route
 	$(ORFS) finish
 
-# Closure: Vt swap on the routed database, in a variant of its own that
-# starts from copies of the base variant's final database and SDC. Its
-# result is the frozen design that sign-off judges.
+# Closure: Vt swap, then slew and clock-leaf repair with incremental routing,
+# on the routed database, in a variant of its own that starts from copies of
+# the base variant's final database and SDC. Its result is the frozen design
+# that sign-off judges.
 CLOSURE_RESULTS = $(WORK)/results/asap7/tieq/closure
 ORFS_CLOSURE    = $(subst FLOW_VARIANT=base,FLOW_VARIANT=closure,$(ORFS))
 
@@ -45,6 +46,7 @@ closure: final
 	cp $(RESULTS)/6_final.sdc $(CLOSURE_RESULTS)/5_route.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/scan_chains.txt $(CLOSURE_RESULTS)/
 	$(ORFS_CLOSURE) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_vt_swap SWAP_SPEF=$(RESULTS)/6_final.spef
+	$(ORFS_CLOSURE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_route_repair REPAIR_SPEF=$(RESULTS)/6_final.spef
 	$(ORFS_CLOSURE) do-6_report do-gds
 
 # ----------------------------------------------------------------------------

@@ -515,6 +515,30 @@ margin, since those paths start at registers clocked later. The macro read
 paths start at the macro clock, so they gain setup by the same amount and
 lose hold. The macros' clock-to-output delay is well above that advance.
 
+6.9 Closure on the routed database
+----------------------------------
+
+``make closure`` takes the routed, filled database of the flow through two
+stages in the flow variant ``closure``, and its result is the frozen design.
+
+- Vt swap (``flow/vt_swap.tcl``): on the flow's extraction, the logic cells of
+  every path within 10 ps of failing setup at SS move to SLVT, and RVT flops
+  to LVT, in up to six rounds. Flavours share a layout, so no wire changes.
+- Route repair (``flow/route_repair.tcl``): one edit round with incremental
+  routing (``flow/incremental_route.tcl``). Repair at global route removes
+  buffers after the last slew repair, which left a few nets with one small
+  driver and dozens of loads, so ``repair_design`` runs again here on the
+  extraction, with the flow's slew and capacitance margins. A clock leaf net
+  whose worst sink slew at SS is over 55 ps (sign-off's limit is 60 ps at
+  TT) is split in two: a copy of its leaf buffer, on the same input net, is
+  placed at the centroid of the sink cluster farther from the buffer and
+  drives that cluster. Every start cell is locked while the new cells are
+  legalized, the nets whose pins changed lose their wires, and the global
+  router's incremental mode and the detailed router route them again before
+  the fill is placed again.
+
+The kit-update ECO (section 10.5) uses the same round.
+
 7 Floorplan
 ===========
 
@@ -744,3 +768,32 @@ unchanged and the banned list equals the rule. ``make check-kit-cases`` shows it
 failing on rules with M4 scaled by 1.10 and on a list that names a cell the kit
 left free, and shows ``scripts/check_banned_cells.py`` failing on a netlist that
 holds one ``FAx1``.
+
+10.5 The ECO
+------------
+
+``make eco`` applies the update to a copy of the frozen database in the flow
+variant ``eco`` (``eco/eco.mk``). ``eco/extract_kit.tcl`` first extracts the
+frozen wires with the updated rules, in a session of its own, and
+``eco/kit_update.tcl`` then works on the updated Liberty and that extraction:
+
+1. Timing of the frozen design on the updated kit, and the banned instances
+   counted.
+2. Vt swap of the paths that the heavier wires bring within 10 ps of failing
+   (the closure stage's procedure, ``flow/vt_swap_procs.tcl``), with no swap to
+   a banned cell. No wire changes.
+3. Only if a banned instance, a slew or capacitance miss or a hold miss
+   remains: one edit round with incremental routing (section 6.9). SLVT flops
+   go to their LVT twins; ``XOR2xp5`` and ``XNOR2xp5`` to the x2 drives;
+   ``MAJIxp5`` to ``MAJx2`` and an inverter; ``FAx1`` to ``MAJx2`` and an
+   inverter for the inverted carry, and ``XOR2x2`` and ``XNOR2x2`` for the
+   inverted sum. ``repair_design`` and hold repair follow, the start cells are
+   locked while the new ones are legalized, and the changed nets are routed
+   again.
+
+The round writes the start cells that it removed, moved or resized to
+``kit_update_changes.txt`` and the removed and moved ones to
+``kit_update_except.toml``, which ``signoff/tieq_eco.toml`` includes as the
+exceptions of its ``[frozen]`` table. The flow's final report and GDS steps
+then run on the result, and ``scripts/check_banned_cells.py`` counts the
+banned instances in its netlist.

@@ -13,8 +13,8 @@ KIT_ECO_KIT     = $(CURDIR)/build/kit
 # after an ECO of its own.
 FROZEN_SDC = $(firstword $(wildcard $(FROZEN_RESULTS)/6_final.sdc $(FROZEN_RESULTS)/6_1_fill.sdc))
 
-# Detailed route runs on 4 threads and every other step on 2.
-KIT_ECO_THREADS ?= 4
+# Threads of the ECO's own step; the report and GDS steps take 2.
+KIT_ECO_THREADS ?= $(CORES)
 
 KIT_ECO_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco \
@@ -25,6 +25,7 @@ KIT_ECO_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 eco: kit
 	test -f $(FROZEN_RESULTS)/6_final.odb -a -f $(FROZEN_RESULTS)/6_final.spef -a -n "$(FROZEN_SDC)"
+	rm -rf $(KIT_ECO_RESULTS)
 	mkdir -p $(KIT_ECO_RESULTS)
 	cp $(FROZEN_RESULTS)/6_final.odb  $(KIT_ECO_RESULTS)/5_route.odb
 	cp $(FROZEN_RESULTS)/6_final.spef $(KIT_ECO_RESULTS)/5_route.spef

@@ -6,11 +6,22 @@
 # database, SDC and parasitics, and 5_route_kit.spef is extracted from it
 # with the updated kit's rules (eco/extract_kit.tcl). The flow's library,
 # layer RC and extraction rules point at the updated kit.
+#
+# Order: timing on the updated kit; Vt swap on the paths that the heavier
+# wires push under the margin and of the drivers of nets over their slew
+# limit (no wire changes); then, only if a banned
+# instance, a slew, capacitance or hold miss remains, one edit round with
+# incremental routing (flow/incremental_route.tcl): banned cells replaced,
+# repair_design and hold repair, legalization with the start cells locked,
+# the changed nets routed again, fill. Without such a round the fill and
+# every wire stay as they are.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+set script_dir [file dirname [info script]]
+source [file join $script_dir .. flow incremental_route.tcl]
+source [file join $script_dir .. flow vt_swap_procs.tcl]
 set_propagated_clock [all_clocks]
-set_thread_count 2
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -20,10 +31,14 @@ proc report_corners {stage} {
         utl::info FLW 971 [format "%-24s %-4s setup %7.1f ps  hold %7.1f ps" $stage $corner \
             [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
     }
-    utl::info FLW 972 [format "%-24s setup tns %.1f ps" $stage [sta::total_negative_slack -max]]
+    utl::info FLW 972 [format "%-24s setup tns %.1f ps, %d slew, %d capacitance violations" $stage \
+        [sta::total_negative_slack -max] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Placement estimates cover the nets that an edit makes, and the SPEF every
+# routed net.
 proc read_parasitics {spef} {
+    estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -41,39 +56,6 @@ set start [clock seconds]
 read_parasitics $::env(RESULTS_DIR)/5_route.spef
 report_corners "frozen"
 step_time "frozen timing" $start
-
-# ----------------------------------------------------------------------------
-# Start state
-# ----------------------------------------------------------------------------
-# Each instance's master, place and status, and each net's pins, so that the
-# moved cells and the nets to route again can be found after the edits
-proc vt_free {master_name} {
-    regsub {_ASAP7_75t_[A-Z]+$} $master_name {} base
-    return $base
-}
-
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set start_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set start_nets [$net getName] [net_pins $net]
-}
 
 # ----------------------------------------------------------------------------
 # Banned cells
@@ -100,7 +82,37 @@ proc is_banned {master_name} {
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $banned
 
-remove_fillers
+set banned_count 0
+foreach inst [$block getInsts] {
+    if {[is_banned [[$inst getMaster] getName]]} {
+        incr banned_count
+    }
+}
+utl::info FLW 982 "$banned_count banned instances in the frozen database."
+
+# ----------------------------------------------------------------------------
+# Updated parasitics and Vt swap
+# ----------------------------------------------------------------------------
+# Extraction runs in a session of its own, because extract_parasitics drops
+# the router's patches and the detailed router then finds violations all
+# over the design (runs/012).
+set start [clock seconds]
+read_parasitics $::env(RESULTS_DIR)/5_route_kit.spef
+report_corners "kit update, unrepaired"
+step_time "updated parasitics" $start
+
+# A swap keeps every wire, so the updated SPEF stays valid. The margin is the
+# closure flow's; no swap makes a banned cell.
+set start [clock seconds]
+vt_swap_rounds 10 6 is_banned
+vt_swap_slew_drivers 3 is_banned
+report_corners "kit update, Vt swapped"
+step_time "Vt swap" $start
+
+set need_round [expr {$banned_count > 0
+    || [sta::max_slew_violation_count] > 0
+    || [sta::max_capacitance_violation_count] > 0
+    || [sta::worst_slack -min] < 0}]
 
 # ----------------------------------------------------------------------------
 # Replacement
@@ -134,12 +146,21 @@ proc add_net {name} {
     return [odb::dbNet_create $::block $name]
 }
 
+if {$need_round} {
+utl::info FLW 983 "An edit round with incremental routing follows."
+
+# ----------------------------------------------------------------------------
+# Start of the round
+# ----------------------------------------------------------------------------
+# The global router's incremental mode starts before the first edit.
+incr_route_start
+
 set replaced [dict create]
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![is_banned $master_name]} continue
     set name [$inst getName]
-    set base [vt_free $master_name]
+    set base [incr_route_vt_free $master_name]
     dict lappend replaced $master_name $name
 
     # Flops to the LVT twin, which shares the layout and pins
@@ -206,42 +227,28 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
 global_connect
 dict for {master_name names} $replaced {
     utl::info FLW 976 [format "replaced %-26s %5d" $master_name [llength $names]]
 }
 
 # ----------------------------------------------------------------------------
-# Updated parasitics
-# ----------------------------------------------------------------------------
-# Placement estimates cover the nets that the edits and the repair make, and
-# the updated kit's extraction every routed net. Extraction runs in a session
-# of its own, because extract_parasitics drops the router's patches and the
-# detailed router then finds violations all over the design.
-set start [clock seconds]
-estimate_parasitics -placement
-read_parasitics $::env(RESULTS_DIR)/5_route_kit.spef
-report_corners "kit update, unrepaired"
-step_time "updated parasitics" $start
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The changed nets' placement estimates read about 25 ps better than their
-# routed extraction in trial K3, hence the setup margin.
-#
-# On a routed design repair_timing takes its parasitics from the global
+# On a routed design the resizer takes its parasitics from the global
 # router, whose routes, loaded from the stored guides, miss pins that the
-# edits moved. It then stops on RSZ-0074 or GRT-0703, or crashes (signal 11).
-# The routed test is hidden from it, so that it keeps to the placement
-# estimates, and the global router is not started until the repair is done.
+# edits moved (RSZ-0074, GRT-0703, signal 11 in runs/012). The routed test is
+# hidden from it, so that it keeps to the placement estimates for the nets
+# it changes and to the updated SPEF for the others. The parasitics are read
+# again after the replacements, or the resizer stops on EST-0104.
 set start [clock seconds]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+read_parasitics $::env(RESULTS_DIR)/5_route_kit.spef
 rename design_is_routed design_is_routed_checked
 proc design_is_routed {args} {
     return 0
 }
-repair_timing -setup -setup_margin 25 -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin 5
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
@@ -249,61 +256,34 @@ report_corners "repaired, estimated"
 step_time "repair" $start
 
 # ----------------------------------------------------------------------------
-# Legalization
+# Legalization and routing
 # ----------------------------------------------------------------------------
-# Start cells that kept their place and footprint are locked, so that only
-# new and resized cells move.
-proc same_footprint {inst} {
-    set name [$inst getName]
-    if {![dict exists $::start_cells $name]} {
-        return 0
-    }
-    lassign [dict get $::start_cells $name] master_name location orient
-    return [expr {[vt_free $master_name] eq [vt_free [[$inst getMaster] getName]]
-        && $location eq [$inst getLocation] && $orient eq [$inst getOrient]}]
-}
-
 set start [clock seconds]
-set locked {}
-foreach inst [$block getInsts] {
-    if {[same_footprint $inst] && [$inst getPlacementStatus] ne "LOCKED"} {
-        lappend locked $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach {inst status} $locked {
-    $inst setPlacementStatus $status
-}
-check_placement
+incr_route_legalize
+set moved [incr_route_changed_cells $::env(RESULTS_DIR)/kit_update_changes.txt eco/kit_update.tcl]
+set rerouted [incr_route_unroute_changed]
+utl::info FLW 977 "[llength $moved] start cells removed or moved; [llength $rerouted] nets to route again."
 step_time "legalization" $start
 
-# ----------------------------------------------------------------------------
-# Changed cells and nets
-# ----------------------------------------------------------------------------
-# Fill goes and comes back with the routing, so it is left out.
-set physical_only [find_physical_only_masters]
-set changes [open $::env(RESULTS_DIR)/kit_update_changes.txt w]
-puts $changes "# Generated by eco/kit_update.tcl: start cells that the ECO removed, moved or resized"
-set moved {}
-dict for {name state} $start_cells {
-    lassign $state master_name location orient
-    if {[lsearch -exact $physical_only $master_name] >= 0} continue
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        puts $changes [format "%-60s removed  %s" $name $master_name]
-        lappend moved $name
-    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-        puts $changes [format "%-60s moved    %s %s" $name $location [$inst getLocation]]
-        lappend moved $name
-    } elseif {$master_name ne [[$inst getMaster] getName]} {
-        puts $changes [format "%-60s resized  %s %s" $name $master_name [[$inst getMaster] getName]]
-    }
-}
-close $changes
+set start [clock seconds]
+incr_route_global
+step_time "global route" $start
 
-# Sign-off's [frozen] table takes these cells as its exceptions, named as
-# sign-off prints them, without the database's escapes.
+set_thread_count $::env(NUM_CORES)
+set start [clock seconds]
+incr_route_detailed $::env(REPORTS_DIR)/5_eco_route_drc.rpt
+incr_route_finish $::env(REPORTS_DIR)/5_eco_route_drc.rpt
+step_time "detailed route" $start
+} else {
+    utl::info FLW 984 "No banned instance, slew, capacitance or hold miss: no edit round, every wire and the fill stay."
+    set moved {}
+    set changes [open $::env(RESULTS_DIR)/kit_update_changes.txt w]
+    puts $changes "# Generated by eco/kit_update.tcl: no start cell was removed, moved or resized; Vt swaps are in the log"
+    close $changes
+}
+
+# Sign-off's [frozen] table takes the removed and moved cells as its
+# exceptions, named as sign-off prints them, without the database's escapes.
 set except [open $::env(RESULTS_DIR)/kit_update_except.toml w]
 puts $except "# Generated by eco/kit_update.tcl: start cells that the ECO removed or moved"
 puts $except "\[frozen\]"
@@ -313,92 +293,6 @@ foreach name $moved {
 }
 puts $except "\]"
 close $except
-
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
-        lappend rerouted $net
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {![same_footprint [$iterm getInst]]} {
-            lappend rerouted $net
-            break
-        }
-    }
-}
-foreach net $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-utl::info FLW 977 "[llength $moved] start cells removed or moved; [llength $rerouted] nets to route again."
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-# Only the nets to route again get new guides. The global router's
-# incremental mode saw none of the edits, which it follows only from its
-# start, and the detailed router leaves a net without guides open.
-set start [clock seconds]
-source $::env(FASTROUTE_TCL)
-foreach net $rerouted {
-    grt::add_net_to_route $net
-}
-global_route
-step_time "global route" $start
-
-# The router can stop on DRT-1231, a pin without access point, on a net
-# that the ECO did not touch. That net loses its wires too, and the route
-# runs again.
-proc route_detailed {} {
-    set log_name $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1} message]} {
-            return
-        }
-        if {![string match *DRT-1231* $message]} {
-            error $message
-        }
-        set log [open $log_name]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-        close $log
-        foreach {line pin} $pins {
-            set iterm [$::block findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set wire [[$iterm getNet] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                utl::info FLW 980 "Attempt $attempt: [[$iterm getNet] getName] at $pin loses its wires."
-            }
-        }
-    }
-    utl::error FLW 981 "Detailed routing stopped on DRT-1231 three times."
-}
-
-set_thread_count $::env(NUM_CORES)
-set start [clock seconds]
-route_detailed
-step_time "detailed route" $start
-
-# ASAP7's technology LEF has no antenna rules, so this normally finds none.
-set start [clock seconds]
-if {[check_antennas]} {
-    repair_antennas
-    route_detailed
-}
-set_thread_count 2
-step_time "antennas" $start
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 # ----------------------------------------------------------------------------
 # Result
@@ -416,12 +310,3 @@ if {$remaining > 0} {
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Timing on the routed result, after the database is written
-set start [clock seconds]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_kit_update.spef
-read_parasitics $::env(RESULTS_DIR)/5_kit_update.spef
-report_corners "kit update, routed"
-step_time "final extraction" $start

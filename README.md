@@ -110,7 +110,7 @@ judge them. The commands are listed below.
 |---|---|
 | `make ci` | bench, mutants and coverage, kit-update checks, flow through global placement, early sign-off, floorplan, scan shift, SLVT and reset checks with their failing cases |
 | `make synth`, `make floorplan`, `make place`, `make route`, `make final` | flow stages, each saving its database under `build/flow`; a stage whose inputs changed in content runs again with every later one |
-| `make closure` | the frozen design: Vt swap on the routed database (`flow/vt_swap.tcl`) in the flow variant `closure` |
+| `make closure` | the frozen design, in the flow variant `closure`: Vt swap on the routed database (`flow/vt_swap.tcl`), then slew repair and clock-leaf split with incremental routing (`flow/route_repair.tcl`) |
 | `make kit` | the updated kit under `build/kit` from the installed ASAP7 files, checked against them |
 | `make eco` | the kit-update ECO on a copy of the frozen database (`eco/`), in the flow variant `eco` |
 | `make views VIEW_VARIANT=closure` or `eco` | hand-off views under `build/views`: GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode |
