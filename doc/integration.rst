@@ -162,14 +162,15 @@ average 10.9 ps (SS) and 16.1 ps (FF) ahead of the register mean
 (specification, section 6.8).
 The models state the insertion without a driver as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on each clock pin, which a chip clock tree can
-balance against. Their rising values are listed below (run E8, ps).
+balance against. Their rising values are listed below (run R5c, ps, printed
+by ``scripts/report_views_tables.py`` from ``build/views/closure``).
 
-============  ===============  ===============  ===============
-Clock         SS               TT               FF
-============  ===============  ===============  ===============
-``clk``       212.7 to 348.5   160.9 to 264.9   131.8 to 217.3
-``ring_clk``  144.8 to 179.2   113.1 to 139.2   94.5 to 116.0
-============  ===============  ===============  ===============
+============  ==============  ==============  ==============
+Clock         SS              TT              FF
+============  ==============  ==============  ==============
+``clk``       220.1 to 334.0  160.4 to 263.7  125.9 to 223.7
+``ring_clk``  120.9 to 160.4  94.3 to 123.8   78.7 to 102.4
+============  ==============  ==============  ==============
 
 5 Port timing
 =============
@@ -211,27 +212,27 @@ on every output, in both modes (``[[timing.port]]`` of ``signoff/tieq.toml``).
 A chip driver weaker than ``BUFx2`` or a load above 10 fF needs the path timed
 again with the models. The models' constraints at the clock pin and their
 clock-to-output delays at 10 fF are listed below for the worst bit of each
-group (run E8, ps).
+group (run R5c, ps, printed by ``scripts/report_views_tables.py`` from
+``build/views/closure``).
 
-==================================  ==========  ===============  ======  ======
-Ports                               Clock       Arc              SS      FF
-==================================  ==========  ===============  ======  ======
-``adc_*``                           clk         setup            -47.5   -65.2
-``adc_*``                           clk         hold             154.6   112.1
-``err_*`` inputs                    clk         setup            -15.8   -51.8
-``err_*`` inputs                    clk         hold             152.3   114.7
-``ring_in_*``                       ring_clk    setup            41.9    -6.6
-``ring_in_*``                       ring_clk    hold             57.5    52.8
-``eq_*``                            clk         clock to output  528.1   290.7
-``err_ready``                       clk         clock to output  469.4   259.3
-``ring_out_*``                      ring_clk    clock to output  449.5   230.5
-==================================  ==========  ===============  ======  ======
+================  ========  ===============  =====  =====
+Ports             Clock     Arc              SS     FF
+================  ========  ===============  =====  =====
+``adc_*``         clk       setup            -10.4  -27.0
+``adc_*``         clk       hold             185.0  126.5
+``err_*`` inputs  clk       setup            -47.8  -67.2
+``err_*`` inputs  clk       hold             170.8  133.3
+``ring_in_*``     ring_clk  setup            25.5   -11.2
+``ring_in_*``     ring_clk  hold             46.0   47.0
+``eq_*``          clk       clock to output  580.0  315.8
+``err_ready``     clk       clock to output  549.3  306.9
+``ring_out_*``    ring_clk  clock to output  347.8  191.0
+================  ========  ===============  =====  =====
 
 The models were written without a driving cell at any input, so their setup
-and hold constraints leave the driver's delay to the top. Nine scan inputs,
-``scan_in[11]`` to ``scan_in[15]`` among them, connect to the first flop of
-their chain without a buffer (``signoff/pending``), so their hold rests on
-the top's driver and wire.
+and hold constraints leave the driver's delay to the top. Every scan input
+meets a BUFx4 before its first flop (sign-off of R5c: no port meets logic
+without a buffer).
 
 6 Resets
 ========

@@ -16,12 +16,16 @@ FROZEN_SDC = $(firstword $(wildcard $(FROZEN_RESULTS)/6_final.sdc $(FROZEN_RESUL
 # Threads of the ECO's own step; the report and GDS steps take 2.
 KIT_ECO_THREADS ?= $(CORES)
 
+# 1: an edit round with routing when a banned cell, slew, capacitance or hold
+# miss remains after the Vt swaps; 0: no round, the misses stay
+KIT_ECO_ROUND ?= 1
+
 KIT_ECO_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco \
                LIB_DIR=$(KIT_ECO_KIT)/lib/NLDM \
                LAYER_PARASITICS_FILE=$(KIT_ECO_KIT)/layer_rc.tcl \
                RCX_RULES=$(KIT_ECO_KIT)/rcx_patterns.rules \
-               KIT_BANNED_CELLS=$(KIT_ECO_KIT)/banned_cells.txt
+               KIT_BANNED_CELLS=$(KIT_ECO_KIT)/banned_cells.txt KIT_ECO_ROUND=$(KIT_ECO_ROUND)
 
 eco: kit
 	test -f $(FROZEN_RESULTS)/6_final.odb -a -f $(FROZEN_RESULTS)/6_final.spef -a -n "$(FROZEN_SDC)"

@@ -82,6 +82,19 @@ proc incr_route_legalize {} {
             $inst setPlacementStatus LOCKED
         }
     }
+    # New and resized cells keep a site of space on either side, so that they
+    # take no pin access from a neighbour (runs/013: DRT-1231 in the third
+    # pass at a flop beside a repair buffer).
+    set padded {}
+    foreach inst [$block getInsts] {
+        if {![incr_route_same_footprint $inst] && ![[$inst getMaster] isFiller]} {
+            lappend padded [$inst getName]
+        }
+    }
+    if {[llength $padded] > 0} {
+        set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+        utl::info FLW 987 "[llength $padded] new or resized cells padded by a site on either side."
+    }
     detailed_placement
     foreach {inst status} $locked {
         $inst setPlacementStatus $status
@@ -183,6 +196,24 @@ proc incr_route_unroute_changed {} {
     return $rerouted
 }
 
+# Every signal net loses its wires and keeps its guides. With the start
+# wires in place, the detailed router stopped on DRT-1231 in its third pass
+# at an untouched flop pin in three trials (runs/013), and no unrouting of
+# nearby nets avoided it; from the guides alone it computes pin access on an
+# empty design, as in the flow's own routing.
+proc incr_route_unroute_all {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    utl::info FLW 988 "$count nets lose their wires and keep their guides."
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -207,8 +238,17 @@ proc incr_route_detailed {drc_report} {
         set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
         close $log
         foreach {line pin} $pins {
-            set iterm [$block findITerm [string map {\\ {}} $pin]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            # The log prints the database's name, escapes included
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                set iterm [$block findITerm [string map {\\ {}} $pin]]
+            }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                utl::error FLW 985 "Attempt $attempt: no net found at $pin."
+            }
+            if {[[$iterm getNet] getWire] eq "NULL"} {
+                utl::error FLW 986 "Attempt $attempt: [[$iterm getNet] getName] at $pin has no wires left to destroy."
+            }
             set wire [[$iterm getNet] getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire

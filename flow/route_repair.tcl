@@ -245,6 +245,7 @@ incr_route_global
 utl::info FLW 996 "global route [expr {[clock seconds] - $start}] s"
 
 set start [clock seconds]
+incr_route_unroute_all
 incr_route_detailed $::env(REPORTS_DIR)/5_route_repair_drc.rpt
 utl::info FLW 997 "detailed route [expr {[clock seconds] - $start}] s"
 

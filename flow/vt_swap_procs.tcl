@@ -18,7 +18,9 @@ proc vt_swap_no_skip {master_name} {
 
 proc vt_swap_rounds {margin_ps max_rounds {skip vt_swap_no_skip}} {
     set db [ord::get_db]
-    set margin [expr {$margin_ps / 1000.0}]
+    # The timer's unit is the Liberty's, ps on ASAP7. Until run 014 the
+    # margin was passed in ns (0.010), so the swap took only failing paths.
+    set margin $margin_ps
     set swapped 0
     for {set round 1} {$round <= $max_rounds} {incr round} {
         set candidates {}
