@@ -53,6 +53,7 @@ R5c  clock tree      +10.3     0         +15.0      n/a          n/a  n/a       
 R5c  global route    +20.1     0         +15.1      0            n/a  n/a            +97        n/a        30.3%
 R5c  detailed route  +21.7     0         +9.9       0 (global)   0    n/a            n/a        n/a        30.3%
 R5c  sign-off        +21.7     0         +11.0      n/a          0    5,696          n/a        76.7       30.3%
+K6   ECO sign-off    +5.4      0         +11.1      n/a          0    5,696          0          82.6       30.3%
 ===  ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
 
 "n/a" marks a figure that was not recorded before the run's working folder was
@@ -85,6 +86,10 @@ reused.
 * ``011_frozen_signoff.rst``: detailed route of R5c, the closure stage and
   the whole sign-off run of the frozen design.
 * ``012_eco_kit_update_e8.rst``: the kit-update ECO on E8, attempts K1 to K4.
+* ``013_route_repair.rst``: causes of R5c's slew, clock-slew and port-skew
+  misses, and the route-repair stage, trials RR1a to RR1d.
+* ``014_kit_update_r5c.rst``: the kit-update ECO on R5c, trials K5 and K6, and
+  the whole sign-off run of K6.
 * ``placement.png``: placed database of run R5b (R5c's placement), cells
   coloured by unit.
 * ``layout.png``: routed database of run R4.
