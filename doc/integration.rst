@@ -21,10 +21,13 @@ The design is not signed off. The misses that stand open are listed in
 ``signoff/pending`` with their figures, and those that concern integration are
 repeated where they apply below.
 
-Figures marked "run R5c" were measured on the frozen database of run R5c,
-and those marked "run E8" on the routed database of the earlier run E8 and
-not yet measured again on R5c, with parasitics extracted as in section 10.
-The views of this hand-off come from run R5c (flow variant ``closure``).
+Figures marked "run RR1d" were measured on the frozen database of run RR1d
+(run R5c after the closure stage's route repair, runs/013), those marked
+"run R5c" on R5c itself, where the repair changed nothing that they rest on
+(outline, pins, grid, scan order), and those marked "run E8" on the routed
+database of the earlier run E8 and not yet measured again, with parasitics
+extracted as in section 10. The views of this hand-off come from run RR1d
+(flow variant ``closure``) and its kit-update ECO K8 (flow variant ``eco``).
 
 2 Outline and pins
 ==================
@@ -114,7 +117,7 @@ The specification limits the block's static drop to 3% of the supply per
 rail, counted from the bump pads on its M9 straps to the cells. The drop of
 the package, the bumps and any chip-level grid above the block adds to it, so
 the chip's own budget must leave the block its 3% on each rail. The block
-keeps within its share: run R5c gave 1.88% on ``VDD`` and 2.32% on ``VSS`` at
+keeps within its share: run RR1d gave 1.88% on ``VDD`` and 2.32% on ``VSS`` at
 137.6 mW, of which 115.4 mW are macros. The macro power is the kit macros' typical
 Liberty power plus the specification's 3 mW for each 32 x 46 macro and 6 mW for
 each other macro, so the drop is an estimate.
@@ -144,32 +147,32 @@ buffers inside the block, and the models carry the insertion delay.
 
 The clock arrival at the clock pins inside the block is listed below, as
 ``scripts/report_clock_tree.tcl`` measures it with the SDC's ``BUFx2`` at the
-clock port (run R5c, ps, latest rise, extracted parasitics).
+clock port (run RR1d, ps, latest rise, extracted parasitics).
 
 ============  ======  ============  =====  =======  =====  =======
 Clock         Corner  Sinks         Count  Minimum  Mean   Maximum
 ============  ======  ============  =====  =======  =====  =======
-``clk``       SS      registers     3,362  310.2    336.3  386.9
-``clk``       SS      macro pins    23     273.4    325.4  350.1
-``clk``       FF      registers     3,362  169.8    206.8  248.9
-``clk``       FF      macro pins    23     148.8    190.7  210.4
-``ring_clk``  SS      registers     261    198.8    219.4  233.2
-``ring_clk``  FF      registers     261    109.3    123.1  131.5
+``clk``       SS      registers     3,362  309.1    335.5  361.6
+``clk``       SS      macro pins    23     273.1    324.2  348.9
+``clk``       FF      registers     3,362  169.1    206.2  226.1
+``clk``       FF      macro pins    23     148.7    189.9  209.3
+``ring_clk``  SS      registers     261    198.0    218.6  232.9
+``ring_clk``  FF      registers     261    109.0    122.8  131.3
 ============  ======  ============  =====  =======  =====  =======
 
 The macro clock pins are balanced onto the register tree and arrive on
-average 10.9 ps (SS) and 16.1 ps (FF) ahead of the register mean
+average 11.3 ps (SS) and 16.3 ps (FF) ahead of the register mean
 (specification, section 6.8).
 The models state the insertion without a driver as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on each clock pin, which a chip clock tree can
-balance against. Their rising values are listed below (run R5c, ps, printed
+balance against. Their rising values are listed below (run RR1d, ps, printed
 by ``scripts/report_views_tables.py`` from ``build/views/closure``).
 
 ============  ==============  ==============  ==============
 Clock         SS              TT              FF
 ============  ==============  ==============  ==============
-``clk``       220.1 to 334.0  160.4 to 263.7  125.9 to 223.7
-``ring_clk``  120.9 to 160.4  94.3 to 123.8   78.7 to 102.4
+``clk``       219.9 to 310.0  160.3 to 241.3  125.8 to 202.0
+``ring_clk``  120.7 to 160.7  94.1 to 123.8   78.6 to 102.3
 ============  ==============  ==============  ==============
 
 5 Port timing
@@ -212,26 +215,26 @@ on every output, in both modes (``[[timing.port]]`` of ``signoff/tieq.toml``).
 A chip driver weaker than ``BUFx2`` or a load above 10 fF needs the path timed
 again with the models. The models' constraints at the clock pin and their
 clock-to-output delays at 10 fF are listed below for the worst bit of each
-group (run R5c, ps, printed by ``scripts/report_views_tables.py`` from
+group (run RR1d, ps, printed by ``scripts/report_views_tables.py`` from
 ``build/views/closure``).
 
 ================  ========  ===============  =====  =====
 Ports             Clock     Arc              SS     FF
 ================  ========  ===============  =====  =====
-``adc_*``         clk       setup            -10.4  -27.0
-``adc_*``         clk       hold             185.0  126.5
-``err_*`` inputs  clk       setup            -47.8  -67.2
-``err_*`` inputs  clk       hold             170.8  133.3
-``ring_in_*``     ring_clk  setup            25.5   -11.2
-``ring_in_*``     ring_clk  hold             46.0   47.0
-``eq_*``          clk       clock to output  580.0  315.8
-``err_ready``     clk       clock to output  549.3  306.9
-``ring_out_*``    ring_clk  clock to output  347.8  191.0
+``adc_*``         clk       setup            50.9   -31.4
+``adc_*``         clk       hold             182.7  126.6
+``err_*`` inputs  clk       setup            -49.5  -68.4
+``err_*`` inputs  clk       hold             172.5  134.1
+``ring_in_*``     ring_clk  setup            26.6   -10.8
+``ring_in_*``     ring_clk  hold             44.4   46.7
+``eq_*``          clk       clock to output  581.2  315.2
+``err_ready``     clk       clock to output  545.5  305.0
+``ring_out_*``    ring_clk  clock to output  346.9  190.5
 ================  ========  ===============  =====  =====
 
 The models were written without a driving cell at any input, so their setup
 and hold constraints leave the driver's delay to the top. Every scan input
-meets a BUFx4 before its first flop (sign-off of R5c: no port meets logic
+meets a BUFx4 before its first flop (sign-off of RR1d: no port meets logic
 without a buffer).
 
 6 Resets
@@ -305,13 +308,13 @@ The misses of ``signoff/pending`` that the chip sees are listed below.
 ===============================  ============================================
 Item                             Effect at the chip
 ===============================  ============================================
-Port skew at the ADC ports       three ``adc_*`` port registers are clocked
-                                 48.3 ps after the port registers' mean at
-                                 SS, against 47.1 ps (run R5c)
-Clock slew                       109 ps at TT on 6 register clock pins
-                                 inside the block, against 60 ps (run R5c)
-Slew                             42 pins inside the block over 320 ps at SS
-                                 (run R5c), on no port path
+Slew at ``test_mode``            the input port ``test_mode`` drives three
+                                 gates inside the block with no buffer; with
+                                 the SDC's ``BUFx2`` at the port its slew is
+                                 519 ps at SS against 320 ps (run RR1d). A
+                                 stronger chip driver or a short wire to the
+                                 port keeps it lower; the port is held
+                                 constant in functional use
 ===============================  ============================================
 
 10 Views
@@ -321,7 +324,8 @@ Slew                             42 pins inside the block over 320 ps at SS
 ``build/views/closure``, and ``VIEW_VARIANT=eco`` those of the kit-update ECO
 into ``build/views/eco``. Each runs from the variant's routed database, with
 the flow's settings (``flow/views.mk``). The views of this hand-off come from
-run R5c (flow variant ``closure``). They are listed below.
+run RR1d (flow variant ``closure``) and its ECO K8 (``eco``). They are listed
+below.
 
 =========================  ================================================
 File                       Content and how it was made

@@ -533,9 +533,11 @@ stages in the flow variant ``closure``, and its result is the frozen design.
   TT) is split in two: a copy of its leaf buffer, on the same input net, is
   placed at the centroid of the sink cluster farther from the buffer and
   drives that cluster. Every start cell is locked while the new cells are
-  legalized, the nets whose pins changed lose their wires, and the global
-  router's incremental mode and the detailed router route them again before
-  the fill is placed again.
+  legalized (new cells padded by a site), and the global router's
+  incremental mode routes the nets whose pins changed. Every signal net then
+  loses its wires and keeps its guides, and the detailed router routes the
+  design again: with the start wires kept it stopped on DRT-1231 at an
+  untouched flop pin in every trial (runs/013). The fill is placed again.
 
 The kit-update ECO (section 10.5) uses the same round.
 

@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. 014_kit_update_r5c.rst   kit-update ECO on the frozen database of R5c
+.. 014_kit_update_r5c.rst   kit-update ECO on the frozen databases R5c and RR1d
 .. ==========================================================================
 
-==============================================
-Run 014: Kit-Update ECO on R5c (K5 and K6)
-==============================================
+====================================================
+Run 014: Kit-Update ECO on R5c and RR1d (K5 to K8)
+====================================================
 
 ``make eco`` applied the kit update to a copy of the closure database of R5c
 (runs/011), the frozen design as signed off with three misses. The script
@@ -100,3 +100,60 @@ round on the route-repaired frozen database has not been made. The setup
 slack of +5.4 ps at SS is below the 25 ps aim, and the corrected Vt-swap
 margin, which would swap the cells of the paths within 10 ps, has not run.
 Paths through the macros rest on typical-only views and are estimates.
+
+5 On the route-repaired closure (K7, K8)
+========================================
+
+Once RR1d (runs/013) had become the closure database, the ECO ran on it
+again. The flow's figures, both corners loaded:
+
+.. code-block:: text
+
+   [INFO FLW-0971] frozen                   slow setup    23.4 ps  hold    23.3 ps
+   [INFO FLW-0971] frozen                   fast setup   185.5 ps  hold     7.6 ps
+   [INFO FLW-0972] frozen                   setup tns 0.0 ps, 3 slew, 0 capacitance violations
+   [INFO FLW-0971] kit update, unrepaired   slow setup    11.2 ps  hold    26.2 ps
+   [INFO FLW-0971] kit update, unrepaired   fast setup   175.7 ps  hold     9.5 ps
+   [INFO FLW-0972] kit update, unrepaired   setup tns 0.0 ps, 4 slew, 0 capacitance violations
+
+The update costs 12.2 ps of setup at SS. No path lay within the corrected
+10 ps margin, so the path swap had nothing to do, and no slew driver had a
+faster flavour left.
+
+=====  ===============================================  ==========================================
+Run    Method                                           Result
+=====  ===============================================  ==========================================
+K7     edit round (``KIT_ECO_ROUND=1``)                 the round started on the 4 slew violations;
+                                                        stopped before routing, because a whole-die
+                                                        detailed route (76 minutes in RR1d) did not
+                                                        fit the time left
+K8     ``KIT_ECO_ROUND=0``                              no cell changed; database, GDS, netlist;
+                                                        0 banned instances of 43,644
+=====  ===============================================  ==========================================
+
+K8 is the ECO database of this commit; section 6 gives its sign-off.
+
+6 Sign-off of K8
+================
+
+``signoff run signoff/tieq_eco.toml --record`` on K8:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tieq_eco (not signed off): 27 passed; failed: clocks; open: electrical
+   FAIL  clocks      pending/port_skew/func/SS/clk: nothing fails under the pending row: remove the row
+   FAIL  clocks      pending/slew/*: nothing fails under the pending row: remove the row
+   OPEN  electrical  slew/func/SS: 4 pins over; worst _3392_/A 0.5506 ns (at most 0.32)
+   slack setup/func/SS   0.011237 ns, u_error_mapper/port_phase[3]$_DFF_P_/QN to
+                         u_error_mapper/u_fifo/g_64x64.u_macro/wdata_in[29]
+   slack hold/func/FF    0.011985 ns, u_error_mapper/rotated_error[47]$_DFFE_PP_/QN to u_error_mapper/product_cosine[17]$_DFF_P_/SI
+   frozen ports, pins, pin_order, outline, clock_tree, placement: 0 changes
+   clock_skew_ns 0.0567   port_skew_ns 0.0349   clock_slew_ps 51.29
+   ir drop/VDD 1.8801 %, drop/VSS 2.3236 %; power 137.9 mW; drc 0
+
+The two ``tieq_eco`` clock rows of ``signoff/pending`` were removed. The
+open slew is the frozen design's unbuffered ``test_mode`` net (runs/013),
+whose three loads read 551 ps on the heavier wires and whose port pin now
+reads 325 ps too. Equivalence with the frozen netlist passed, and the
+updated kit cost 12.2 ps of setup at SS (+23.4 to +11.2 ps), short of the
+25 ps aim that the frozen margin was meant to cover.

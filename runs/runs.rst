@@ -16,7 +16,8 @@ setup and hold at SS from the func SDC with 5% derates (10% on the macros), on
 placement parasitics and ideal clocks. Slack at the clock tree and global route
 is the flow's own after each repair, with both corners loaded. Overflow of the
 P runs is the global placer's estimate. R4's detailed-route slack is the flow's
-final report (R5c's the closure stage's reading of the flow's extraction), and its sign-off row is ``signoff run`` at SS (setup) and FF
+final report (R5c's the closure stage's reading of the flow's extraction, and RR1d's and K6's the
+ECO script's), and its sign-off row is ``signoff run`` at SS (setup) and FF
 (hold) with 5% derates on extracted parasitics; its DRC column counts the
 router's markers and the deck's violations outside the stock rules. Hold
 buffers are those that repair inserted at the stage (a leading + counts them
@@ -54,6 +55,9 @@ R5c  global route    +20.1     0         +15.1      0            n/a  n/a       
 R5c  detailed route  +21.7     0         +9.9       0 (global)   0    n/a            n/a        n/a        30.3%
 R5c  sign-off        +21.7     0         +11.0      n/a          0    5,696          n/a        76.7       30.3%
 K6   ECO sign-off    +5.4      0         +11.1      n/a          0    5,696          0          82.6       30.3%
+RR1d detailed route  +23.4     0         +7.6       0 (global)   0    n/a            0          n/a        30.2%
+RR1d sign-off        +23.4     0         +10.5      n/a          0    5,698          n/a        52.5       30.2%
+K8   ECO sign-off    +11.2     0         +12.0      n/a          0    5,698          0          56.6       30.2%
 ===  ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
 
 "n/a" marks a figure that was not recorded before the run's working folder was
@@ -88,8 +92,8 @@ reused.
 * ``012_eco_kit_update_e8.rst``: the kit-update ECO on E8, attempts K1 to K4.
 * ``013_route_repair.rst``: causes of R5c's slew, clock-slew and port-skew
   misses, and the route-repair stage, trials RR1a to RR1d.
-* ``014_kit_update_r5c.rst``: the kit-update ECO on R5c, trials K5 and K6, and
-  the whole sign-off run of K6.
+* ``014_kit_update_r5c.rst``: the kit-update ECO on R5c and RR1d, trials K5 to K8, and
+  the whole sign-off runs of K6 and K8.
 * ``placement.png``: placed database of run R5b (R5c's placement), cells
   coloured by unit.
 * ``layout.png``: routed database of run R4.
