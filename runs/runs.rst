@@ -96,4 +96,5 @@ reused.
   the whole sign-off runs of K6 and K8.
 * ``placement.png``: placed database of run R5b (R5c's placement), cells
   coloured by unit.
-* ``layout.png``: routed database of run R4.
+* ``layout.png``: routed database of run RR1d (``scripts/layout_picture.tcl``, with
+  ``QT_QPA_PLATFORM=offscreen``).
