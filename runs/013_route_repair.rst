@@ -117,7 +117,9 @@ had fed the trial). ``signoff run signoff/tieq.toml --record`` on it:
    clock_skew_ns 0.0537   port_skew_ns 0.0329   clock_slew_ps 48.68
    ir drop/VDD 1.8791 %, drop/VSS 2.3223 %; power 137.6 mW; drc 0
 
-Clock slew and port skew pass, so both pending rows were removed. The three
+Clock slew and port skew pass, so both pending rows were removed. A run of
+``signoff run signoff/tieq.toml --only clocks,electrical`` after the removal
+passed clocks (16 of 16 items) and left electrical open. The three
 slew pins left are the loads of the input port ``test_mode``: the port drives
 three gates over its whole wire with no buffer, because the flow's port
 buffering skips inputs under case analysis, and ``repair_design`` leaves a

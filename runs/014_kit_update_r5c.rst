@@ -151,7 +151,9 @@ K8 is the ECO database of this commit; section 6 gives its sign-off.
    clock_skew_ns 0.0567   port_skew_ns 0.0349   clock_slew_ps 51.29
    ir drop/VDD 1.8801 %, drop/VSS 2.3236 %; power 137.9 mW; drc 0
 
-The two ``tieq_eco`` clock rows of ``signoff/pending`` were removed. The
+The two ``tieq_eco`` clock rows of ``signoff/pending`` were removed; a run of
+``--only clocks,electrical`` after the removal passed clocks (16 of 16 items)
+and left electrical open. The
 open slew is the frozen design's unbuffered ``test_mode`` net (runs/013),
 whose three loads read 551 ps on the heavier wires and whose port pin now
 reads 325 ps too. Equivalence with the frozen netlist passed, and the

@@ -28,7 +28,9 @@ at SS), hold (+10.5 ps at FF), clock slew (48.7 ps at TT), port skew
 (32.9 ps), DRC, LVS, routing, equivalence, gate simulation, crossings,
 power, IR drop and the die-area goal, and every own check passed on it
 (`make final-checks`). Its report also fails the clocks check on the two
-pending rows that RR1d made unneeded; they were removed afterwards. The open
+pending rows that RR1d made unneeded; they were removed afterwards, and
+`signoff run signoff/tieq.toml --only clocks,electrical` then passed clocks
+(16 of 16 items) and left electrical open, on RR1d and on the ECO K8. The open
 miss is slew on 3 pins (519 ps against 320 ps), the loads of the input port
 `test_mode`, which has no buffer because the flow's port buffering skips
 inputs under case analysis ([signoff/pending](signoff/pending)).
