@@ -15,6 +15,10 @@
 #   sinks spread along 33 to 47 um of thin-layer wire behind one buffer. Such
 #   a leaf is split in two: a copy of its buffer, on the same input net,
 #   drives the sinks of the far cluster from their centroid.
+# - Port slew: the flow's port buffering (buffer_ports) skips inputs under
+#   case analysis, so test_mode drove its three gates, 168 um from its pin,
+#   over its whole wire (519 ps at SS in run RR1d). Such a port gets a buffer
+#   beside its pin and repeaters along the line to its loads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_vt_swap.odb 5_vt_swap.sdc
@@ -33,6 +37,125 @@ proc report_state {stage} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# ----------------------------------------------------------------------------
+# Start of the round
+# ----------------------------------------------------------------------------
+# The global router's incremental mode starts before the first edit, and the
+# port buffers come before any parasitics are read: the resizer refuses to
+# edit once the extraction is loaded (EST-0104).
+incr_route_start
+
+# ----------------------------------------------------------------------------
+# Input ports without a buffer
+# ----------------------------------------------------------------------------
+# An input port, other than a clock source, whose net reaches anything but
+# one buffer gets a buffer beside its pin, and repeaters on the straight line
+# from there to its loads' centroid, at most PORT_REPEATER_UM apart. The
+# extraction's entry for the port net then names pins that left it (STA-1651
+# warnings); sign-off extracts the routed result again.
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+set port_repeater_um [expr {[info exists ::env(PORT_REPEATER_UM)] ? $::env(PORT_REPEATER_UM) : 45.0}]
+
+set clock_ports {}
+foreach clk [all_clocks] {
+    foreach src [get_property $clk sources] {
+        lappend clock_ports [get_full_name $src]
+    }
+}
+
+proc port_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc port_unbuffered {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads [port_loads $net]
+    if {[llength $loads] == 0} {
+        return 0
+    }
+    if {[llength $loads] == 1} {
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
+    if {![port_unbuffered $bterm]} continue
+    set port [$bterm getName]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    # The buffer's place: beside the pin, inside the core
+    set core [$block getCoreArea]
+    set bx [expr {min(max($px, [$core xMin] + 2000), [$core xMax] - 2000)}]
+    set by [expr {min(max($py, [$core yMin] + 1000), [$core yMax] - 1000)}]
+    # The loads' centroid and the repeater count
+    set loads [port_loads $net]
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $loads {
+        lassign [iterm_xy $iterm] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set lx [expr {$sx / [llength $loads]}]
+    set ly [expr {$sy / [llength $loads]}]
+    set length [expr {(abs($lx - $bx) + abs($ly - $by)) / 1000.0}]
+    set segments [expr {max(1, int(ceil($length / $port_repeater_um)))}]
+    # The first buffer takes every load; each repeater then takes the loads
+    # from the buffer before it. The resizer gives the new names a number,
+    # and may give the port side the new net, so the chain is followed from
+    # a load: its net's driver is the last buffer.
+    set first_load [lindex $loads 0]
+    set names {}
+    for {set k 0} {$k < $segments} {incr k} {
+        set x [expr {($bx + ($lx - $bx) * $k / double($segments)) / 1000.0}]
+        set y [expr {($by + ($ly - $by) * $k / double($segments)) / 1000.0}]
+        set name [expr {$k == 0 ? "port_buf_$port" : "port_rep${k}_$port"}]
+        insert_buffer -net [get_nets [[$first_load getNet] getName]] -buffer_cell $port_buffer_cell \
+            -location [list $x $y] -buffer_name $name -net_name ${port}_buf$k
+        set buffer {}
+        foreach iterm [[$first_load getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq {} || ![string match ${name}* [$buffer getName]]} {
+            utl::error FLW 1001 "Port $port: the buffer $name does not drive the loads."
+        }
+        lappend names [$buffer getName]
+    }
+    incr port_buffers $segments
+    utl::info FLW 999 [format "Port %s: %d loads at %.1f um from the pin; buffer and %d repeaters (%s)." \
+        $port [llength $loads] $length [expr {$segments - 1}] [join $names ", "]]
+}
+utl::info FLW 1000 "$port_buffers port buffers and repeaters inserted."
+
 # Placement estimates cover the nets that the round makes, and the
 # extraction every routed net.
 estimate_parasitics -placement
@@ -50,15 +173,6 @@ report_state "routed, extracted"
 # a few ps lower than the slow corner on these wire-dominated nets.
 set leaf_limit [expr {[info exists ::env(CLOCK_LEAF_SLEW_PS)] ? $::env(CLOCK_LEAF_SLEW_PS) : 55.0}]
 
-proc iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] ok x y
-    if {!$ok} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
 
 proc clock_leaves {} {
     set leaves [dict create]
@@ -142,12 +256,6 @@ foreach net_name [clock_leaves] {
         lappend split_leaves $net_name $worst
     }
 }
-
-# ----------------------------------------------------------------------------
-# Start of the round
-# ----------------------------------------------------------------------------
-# The global router's incremental mode starts before the first edit.
-incr_route_start
 
 # ----------------------------------------------------------------------------
 # Slew repair
