@@ -532,7 +532,11 @@ stages in the flow variant ``closure``, and its result is the frozen design.
   whose worst sink slew at SS is over 55 ps (sign-off's limit is 60 ps at
   TT) is split in two: a copy of its leaf buffer, on the same input net, is
   placed at the centroid of the sink cluster farther from the buffer and
-  drives that cluster. Every start cell is locked while the new cells are
+  drives that cluster. An input port other than a clock whose net reaches
+  anything but one buffer gets a buffer (BUFx4f) beside its pin and
+  repeaters at most 45 um apart on the line to its loads, since the flow's
+  port buffering skips inputs under case analysis: ``test_mode`` crosses
+  164 um of the core to its three gates. Every start cell is locked while the new cells are
   legalized (new cells padded by a site), and the global router's
   incremental mode routes the nets whose pins changed. Every signal net then
   loses its wires and keeps its guides, and the detailed router routes the
