@@ -17,17 +17,18 @@ Section 10 lists the views and how each was made. Ports, ring frames and
 registers are specified in ``doc/interface.rst``, and the function in
 ``doc/specification.rst``.
 
-The design is not signed off. The misses that stand open are listed in
-``signoff/pending`` with their figures, and those that concern integration are
-repeated where they apply below.
+The frozen design is signed off (``SIGNOFF PASS`` for ``signoff/tieq.toml``
+in the release run of runs/015). Section 9 lists what stays open.
 
-Figures marked "run RR1d" were measured on the frozen database of run RR1d
-(run R5c after the closure stage's route repair, runs/013), those marked
-"run R5c" on R5c itself, where the repair changed nothing that they rest on
-(outline, pins, grid, scan order), and those marked "run E8" on the routed
-database of the earlier run E8 and not yet measured again, with parasitics
-extracted as in section 10. The views of this hand-off come from run RR1d
-(flow variant ``closure``) and its kit-update ECO K8 (flow variant ``eco``).
+Figures marked "release run" were measured on the frozen database of the
+release run, a clean ``make signoff`` whose closure database is identical to
+that of run RR1e (runs/015); those marked "run R5c" on R5c itself, where the
+closure stages changed nothing that they rest on (outline, pins, grid, scan
+order), and those marked "run E8" on the routed database of the earlier run
+E8 and not yet measured again, with parasitics extracted as in section 10.
+The views of this hand-off come from the release run (flow variant
+``closure``, run RR1e's database) and its kit-update ECO (flow variant
+``eco``, run K9's database).
 
 2 Outline and pins
 ==================
@@ -117,7 +118,7 @@ The specification limits the block's static drop to 3% of the supply per
 rail, counted from the bump pads on its M9 straps to the cells. The drop of
 the package, the bumps and any chip-level grid above the block adds to it, so
 the chip's own budget must leave the block its 3% on each rail. The block
-keeps within its share: run RR1d gave 1.88% on ``VDD`` and 2.32% on ``VSS`` at
+keeps within its share: the release run gave 1.88% on ``VDD`` and 2.32% on ``VSS`` at
 137.6 mW, of which 115.4 mW are macros. The macro power is the kit macros' typical
 Liberty power plus the specification's 3 mW for each 32 x 46 macro and 6 mW for
 each other macro, so the drop is an estimate.
@@ -147,32 +148,32 @@ buffers inside the block, and the models carry the insertion delay.
 
 The clock arrival at the clock pins inside the block is listed below, as
 ``scripts/report_clock_tree.tcl`` measures it with the SDC's ``BUFx2`` at the
-clock port (run RR1d, ps, latest rise, extracted parasitics).
+clock port (release run, ps, latest rise, extracted parasitics).
 
 ============  ======  ============  =====  =======  =====  =======
 Clock         Corner  Sinks         Count  Minimum  Mean   Maximum
 ============  ======  ============  =====  =======  =====  =======
-``clk``       SS      registers     3,362  309.1    335.5  361.6
-``clk``       SS      macro pins    23     273.1    324.2  348.9
-``clk``       FF      registers     3,362  169.1    206.2  226.1
-``clk``       FF      macro pins    23     148.7    189.9  209.3
-``ring_clk``  SS      registers     261    198.0    218.6  232.9
-``ring_clk``  FF      registers     261    109.0    122.8  131.3
+``clk``       SS      registers     3,362  309.8    335.7  361.6
+``clk``       SS      macro pins    23     273.1    324.5  349.6
+``clk``       FF      registers     3,362  169.9    206.3  226.2
+``clk``       FF      macro pins    23     148.6    190.1  209.6
+``ring_clk``  SS      registers     261    197.7    218.4  231.8
+``ring_clk``  FF      registers     261    108.8    122.6  130.8
 ============  ======  ============  =====  =======  =====  =======
 
 The macro clock pins are balanced onto the register tree and arrive on
-average 11.3 ps (SS) and 16.3 ps (FF) ahead of the register mean
+average 11.2 ps (SS) and 16.2 ps (FF) ahead of the register mean
 (specification, section 6.8).
 The models state the insertion without a driver as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on each clock pin, which a chip clock tree can
-balance against. Their rising values are listed below (run RR1d, ps, printed
+balance against. Their rising values are listed below (release run, ps, printed
 by ``scripts/report_views_tables.py`` from ``build/views/closure``).
 
 ============  ==============  ==============  ==============
 Clock         SS              TT              FF
 ============  ==============  ==============  ==============
-``clk``       219.9 to 310.0  160.3 to 241.3  125.8 to 202.0
-``ring_clk``  120.7 to 160.7  94.1 to 123.8   78.6 to 102.3
+``clk``       220.0 to 310.2  160.4 to 241.5  125.8 to 202.2
+``ring_clk``  120.3 to 159.5  93.8 to 123.0   78.3 to 101.8
 ============  ==============  ==============  ==============
 
 5 Port timing
@@ -215,27 +216,28 @@ on every output, in both modes (``[[timing.port]]`` of ``signoff/tieq.toml``).
 A chip driver weaker than ``BUFx2`` or a load above 10 fF needs the path timed
 again with the models. The models' constraints at the clock pin and their
 clock-to-output delays at 10 fF are listed below for the worst bit of each
-group (run RR1d, ps, printed by ``scripts/report_views_tables.py`` from
+group (release run, ps, printed by ``scripts/report_views_tables.py`` from
 ``build/views/closure``).
 
 ================  ========  ===============  =====  =====
 Ports             Clock     Arc              SS     FF
 ================  ========  ===============  =====  =====
-``adc_*``         clk       setup            50.9   -31.4
-``adc_*``         clk       hold             182.7  126.6
-``err_*`` inputs  clk       setup            -49.5  -68.4
-``err_*`` inputs  clk       hold             172.5  134.1
-``ring_in_*``     ring_clk  setup            26.6   -10.8
-``ring_in_*``     ring_clk  hold             44.4   46.7
-``eq_*``          clk       clock to output  581.2  315.2
-``err_ready``     clk       clock to output  545.5  305.0
-``ring_out_*``    ring_clk  clock to output  346.9  190.5
+``adc_*``         clk       setup            50.9   -30.8
+``adc_*``         clk       hold             184.4  127.7
+``err_*`` inputs  clk       setup            -49.7  -69.0
+``err_*`` inputs  clk       hold             172.7  133.5
+``ring_in_*``     ring_clk  setup            26.3   -10.6
+``ring_in_*``     ring_clk  hold             45.6   46.7
+``eq_*``          clk       clock to output  580.3  315.1
+``err_ready``     clk       clock to output  545.2  304.8
+``ring_out_*``    ring_clk  clock to output  347.3  190.7
 ================  ========  ===============  =====  =====
 
 The models were written without a driving cell at any input, so their setup
 and hold constraints leave the driver's delay to the top. Every scan input
-meets a BUFx4 before its first flop (sign-off of RR1d: no port meets logic
-without a buffer).
+meets a BUFx4 before its first flop (release run: no port meets logic
+without a buffer). ``test_mode`` meets a ``BUFx4f`` beside its pin and three
+repeaters on its way to its three gates, 164 um into the core.
 
 6 Resets
 ========
@@ -303,19 +305,13 @@ The block's models include the macro arcs with that derate.
 9 Open items
 ============
 
-The misses of ``signoff/pending`` that the chip sees are listed below.
-
-===============================  ============================================
-Item                             Effect at the chip
-===============================  ============================================
-Slew at ``test_mode``            the input port ``test_mode`` drives three
-                                 gates inside the block with no buffer; with
-                                 the SDC's ``BUFx2`` at the port its slew is
-                                 519 ps at SS against 320 ps (run RR1d). A
-                                 stronger chip driver or a short wire to the
-                                 port keeps it lower; the port is held
-                                 constant in functional use
-===============================  ============================================
+``signoff/pending`` holds no row for the frozen design or the ECO. Two aims
+of the frozen design are missed, and neither is a limit of the
+specification: setup slack at SS is +18.0 ps against an aim of 25 ps (the
+kit-update ECO keeps +13.8 ps), and 30.24% of the cells are SLVT against a
+target of 29% (the limit is 32%). The smaller setup margin leaves less room
+for a later change of kit or corner; it does not change the port budgets of
+section 5.
 
 10 Views
 ========
@@ -324,8 +320,9 @@ Slew at ``test_mode``            the input port ``test_mode`` drives three
 ``build/views/closure``, and ``VIEW_VARIANT=eco`` those of the kit-update ECO
 into ``build/views/eco``. Each runs from the variant's routed database, with
 the flow's settings (``flow/views.mk``). The views of this hand-off come from
-run RR1d (flow variant ``closure``) and its ECO K8 (``eco``). They are listed
-below.
+the release run (``make signoff CORES=12`` on a clean clone, runs/015): its
+``closure`` variant, whose database is that of run RR1e, and its ``eco``
+variant, whose database is that of run K9. They are listed below.
 
 =========================  ================================================
 File                       Content and how it was made

@@ -16,7 +16,7 @@ setup and hold at SS from the func SDC with 5% derates (10% on the macros), on
 placement parasitics and ideal clocks. Slack at the clock tree and global route
 is the flow's own after each repair, with both corners loaded. Overflow of the
 P runs is the global placer's estimate. R4's detailed-route slack is the flow's
-final report (R5c's the closure stage's reading of the flow's extraction, and RR1d's and K6's the
+final report (R5c's the closure stage's reading of the flow's extraction, and RR1d's, RR1e's and K6's the
 ECO script's), and its sign-off row is ``signoff run`` at SS (setup) and FF
 (hold) with 5% derates on extracted parasitics; its DRC column counts the
 router's markers and the deck's violations outside the stock rules. Hold
@@ -26,9 +26,9 @@ clock arrivals at SS from ``scripts/report_clock_tree.tcl`` or the balancing
 step, with placement parasitics up to the tree and extracted ones at
 sign-off. SLVT is the share of standard cells.
 
-===  ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
+==== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
 Run  Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow     DRC  Cell area um2  Hold bufs  Skew (ps)  SLVT
-===  ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
+==== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
 P1   placement       -134.5    -2,953    n/a        n/a          n/a  n/a            n/a        n/a        n/a
 P2   placement       -66.4     -6,031    n/a        n/a          n/a  n/a            n/a        n/a        n/a
 P3   placement       -16.3     -48       n/a        n/a          n/a  n/a            n/a        n/a        n/a
@@ -58,7 +58,10 @@ K6   ECO sign-off    +5.4      0         +11.1      n/a          0    5,696     
 RR1d detailed route  +23.4     0         +7.6       0 (global)   0    n/a            0          n/a        30.2%
 RR1d sign-off        +23.4     0         +10.5      n/a          0    5,698          n/a        52.5       30.2%
 K8   ECO sign-off    +11.2     0         +12.0      n/a          0    5,698          0          56.6       30.2%
-===  ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
+RR1e detailed route  +18.0     0         +8.5       0 (global)   0    n/a            0          n/a        30.2%
+RR1e sign-off        +18.0     0         +10.3      n/a          0    5,699          n/a        51.8       30.2%
+K9   ECO sign-off    +13.8     0         +11.2      n/a          0    5,699          0          56.0       30.3%
+==== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
 
 "n/a" marks a figure that was not recorded before the run's working folder was
 reused.
@@ -94,7 +97,10 @@ reused.
   misses, and the route-repair stage, trials RR1a to RR1d.
 * ``014_kit_update_r5c.rst``: the kit-update ECO on R5c and RR1d, trials K5 to K8, and
   the whole sign-off runs of K6 and K8.
+* ``015_port_buffer_release.rst``: the port buffer of ``test_mode`` (run
+  RR1e), the kit-update ECO K9 on RR1e, and the release run from a clean
+  clone with its sign-offs.
 * ``placement.png``: placed database of run R5b (R5c's placement), cells
   coloured by unit.
-* ``layout.png``: routed database of run RR1d (``scripts/layout_picture.tcl``, with
+* ``layout.png``: routed database of run RR1e (``scripts/layout_picture.tcl``, with
   ``QT_QPA_PLATFORM=offscreen``).

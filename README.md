@@ -21,30 +21,26 @@ review findings with the tests that cover them are in
 
 ## Status
 
-The frozen design is not signed off: one miss stays open. The whole sign-off
-run of the closure database (`signoff run signoff/tieq.toml --record`, run
-RR1d, record [runs/013](runs/013_route_repair.rst)) passed setup (+23.4 ps
-at SS), hold (+10.5 ps at FF), clock slew (48.7 ps at TT), port skew
-(32.9 ps), DRC, LVS, routing, equivalence, gate simulation, crossings,
-power, IR drop and the die-area goal, and every own check passed on it
-(`make final-checks`). Its report also fails the clocks check on the two
-pending rows that RR1d made unneeded; they were removed afterwards, and
-`signoff run signoff/tieq.toml --only clocks,electrical` then passed clocks
-(16 of 16 items) and left electrical open, on RR1d and on the ECO K8. The open
-miss is slew on 3 pins (519 ps against 320 ps), the loads of the input port
-`test_mode`, which has no buffer because the flow's port buffering skips
-inputs under case analysis ([signoff/pending](signoff/pending)).
+The frozen design is signed off. The release run on a clean clone (record
+[runs/015](runs/015_port_buffer_release.rst)), `make final CORES=12` and
+then `make signoff CORES=12`, rebuilt it from synthesis to GDS, ran the
+closure stages, the kit-update ECO and the views, and gave `SIGNOFF PASS
+tieq` for `signoff/tieq.toml`; every own check passed on it
+(`make final-checks`). Its closure database is identical, byte
+for byte, to the one of run RR1e in the working build, and its sign-off
+figures equal RR1e's. The flow, constraints and checks of that run are those
+of commit da4b32f: the clone was made at commit 79564e7 for the stages up to
+routing (`make final CORES=12`), brought to commit c96eb9d before
+`make signoff` started, and to da4b32f before its first sign-off step; the
+commits between changed only `flow/route_repair.tcl` (before the closure
+stage ran), `signoff/pending` and documents, and the stage stamps showed no
+input of a flow stage up to routing changed.
 
-RR1d is R5c (runs/010, 011) taken through the new closure stage
-`flow/route_repair.tcl`: `repair_design` on the extraction, which fixed the
-nets that buffer removal at global route had left with one small driver,
-and a split of the two clock leaves whose slow edge caused the clock-slew
-and port-skew misses. The stage routes every signal net again from the
-global route's guides, because the detailed router stopped on DRT-1231 at an
-untouched flop pin whenever the start wires were kept (RR1b, RR1c, K5). The
-trial ran in the flow variant `rr1` from the closure stage's Vt-swap output
-of R5c, and its result became the `closure` variant; `make closure` now runs
-the same stages, but no clean checkout has run `make signoff` whole.
+The closure stage `flow/route_repair.tcl` fixed the last miss at its cause:
+the input port `test_mode` drove three gates 164 um away with no buffer,
+because the flow's port buffering skips inputs under case analysis (519 ps
+against 320 ps in run RR1d). The stage now gives such a port a buffer at
+its pin and repeaters along the line to its loads.
 
 The RTL changed once after the freeze of commit e5ac1c9: the error mapper
 keeps four copies of the rotated error (commit 8c9ae2a), because the
@@ -55,63 +51,85 @@ The kit update is applied by ECO. `make kit` builds the updated kit from the
 installed files (33 banned cells marked `dont_use`, +10% wire capacitance on
 M1 to M3 and +6% on M4 to M7) and checks it; `make eco` runs
 `eco/kit_update.tcl` on a copy of the frozen database, with
-`signoff/tieq_eco.toml` as its sign-off (record
-[runs/014](runs/014_kit_update_r5c.rst)). The frozen database holds no banned
+`signoff/tieq_eco.toml` as its sign-off. The frozen database holds no banned
 cell (the frozen flow bars SLVT flops, the platform the arithmetic cells),
-so the update is its wire capacitance. On RR1d it costs 12.2 ps of setup at
-SS and adds the port pin of `test_mode` to the frozen slew miss. The ECO
-database of this commit (run K8) was made with `KIT_ECO_ROUND=0`, Vt swaps
-only and every wire kept, because its edit round would route the whole die
-again (about 80 minutes). Its sign-off (`signoff run signoff/tieq_eco.toml
---record`) passed setup (+11.2 ps at SS), hold (+12.0 ps at FF), the frozen
-table (ports, pins, pin order, outline, clock tree, placement unchanged),
-equivalence with the frozen netlist, clocks, DRC, LVS, IR drop and power, and
-every own check passed (`make eco-checks`: 0 banned instances, SLVT 30.24%);
-the slew miss on the `test_mode` net (4 pins, 551 ps) stays open, and its
-report also failed the two clock rows of `signoff/pending` that were no
-longer needed, which were removed afterwards.
+so the update is its wire capacitance: it costs 16.4 ps of setup at SS on
+the worst path, and 23 cells moved to a faster Vt give back 12.2 ps. No
+slew, capacitance or hold miss is left, so the ECO opens no edit round and
+keeps every wire (run K9, [runs/015](runs/015_port_buffer_release.rst)).
+The release run's sign-off of the ECO database (`signoff run
+signoff/tieq_eco.toml`) gave `SIGNOFF PASS tieq_eco`: setup +13.8 ps at SS,
+hold +11.2 ps at FF, the frozen table (ports, pins, pin order, outline,
+clock tree, placement) with 0 changes, equivalence with the frozen netlist,
+clocks, slew, DRC, LVS, IR drop and power; `make eco-checks` passed (0 banned
+instances, SLVT 30.28%, scan shift, clock-tree report, floorplan targets,
+four-state reset). Its ECO database is identical to that of run K9.
+
+Two aims of the frozen design are missed and stand recorded: setup margin
+at SS is +18.0 ps against the aim of 25 ps, and 30.24% of the cells are SLVT
+against the target of 29% (the limit of 32% is met; `slvt_share` in
+[signoff/pending](signoff/pending)).
 
 ## Release 1.0
 
-Release 1.0 is not made: the frozen design has one open miss, and the ECO
-carries it too. `signoff run --release` was not run, because no configuration
-passes. What this commit delivers is the flow that rebuilds the frozen
-database and its ECO, and the hand-off views that `make views` writes for
-both (LEF abstract, Liberty and SPEF at SS, TT and FF, netlist, one SDC per
-mode, GDS), with the pin order in `flow/pin_order.txt` and the integration
-notes in [doc/integration.rst](doc/integration.rst). The views of this
-commit's figures were written from RR1d (`closure`) and its ECO (`eco`).
+Release 1.0 is the frozen TIEQ block and its kit-update ECO, both with
+`SIGNOFF PASS`, as rebuilt by the release run from commit da4b32f
+(`make final` and `make signoff` with `CORES=12` on a clean clone; [runs/015](runs/015_port_buffer_release.rst)).
+It delivers:
+
+- the flow that rebuilds both databases from the RTL (`make signoff`), with
+  the closure stages and the ECO as scripts;
+- the hand-off views that `make views` writes for both (GDS, LEF abstract,
+  Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode), with the
+  pin order in `flow/pin_order.txt` and the integration notes in
+  [doc/integration.rst](doc/integration.rst);
+- the sign-off configurations `signoff/tieq.toml` and `signoff/tieq_eco.toml`
+  with their records in `runs/signoff.csv`.
+
+The release bars pass on both: `signoff run signoff/tieq.toml --release`
+gave `SIGNOFF PASS tieq` (29 checks, the lock and the record included) and
+`signoff run signoff/tieq_eco.toml --release` gave `SIGNOFF PASS tieq_eco`
+(30 checks). They ran in the working build on the RR1e and K9 databases,
+which equal the release run's, after `--record` runs of each had written
+their figures to `runs/signoff.csv`.
+
+Open items: the setup aim of 25 ps at SS (+18.0 ps frozen, +13.8 ps after
+the ECO) and the SLVT target of 29% (30.24%) are missed; the SRAM views are
+typical only, so timing through a macro, macro power and IR drop are
+estimates; no figure rests on silicon.
 
 The table below compares the specification's targets with measured results.
-Bench and layout figures come from the sign-off run of RR1d (closure stages
-of commit a79383d on the routed R5c, whose stages up to routing are those of
-commit 42fc050) unless another run is named; every run is listed in
-[runs/runs.rst](runs/runs.rst).
+Bench and layout figures come from the release run's sign-off of
+`signoff/tieq.toml` (commit da4b32f, run RR1e's database; record
+[runs/015](runs/015_port_buffer_release.rst)) unless another run is named;
+every run is listed in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 4 samples/cycle | 4.000 | bench `test=workload`, sign-off RR1d |
-| Phase updates | at least 249.4 per 1,000 cycles | 250.0 | bench `test=workload`, sign-off RR1d |
-| ADC to output | at most 7 cycles | 5 cycles | bench assertion, sign-off RR1d |
-| Error to tap in use | at most 14 cycles | 12 cycles | bench assertion, sign-off RR1d |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off RR1d |
-| Coverage | 90% of lines and branches | 99.9% and 99.4% | sign-off RR1d |
-| Cells | 48,000 planned (96,000 ceiling) | 41,965 at synthesis, 43,644 routed | sign-off RR1d, `scripts/check_vt_share.py` |
-| Die area | at most 14,180 um2 | 14,176 um2 (266.233 x 53.247 um) | sign-off RR1d |
-| Starting utilization | 52% | 52.6% | `scripts/check_floorplan.tcl`, RR1d |
-| Setup slack at SS | at least 0 (frozen aim 25 ps) | +23.4 ps | sign-off RR1d |
-| Hold slack | at least 0 | +10.5 ps (FF) | sign-off RR1d |
-| Setup and hold uncertainty | 28 ps and 8 ps | in the SDC, checked by sign-off | sign-off RR1d |
-| Slew | at most 320 ps | 519 ps on 3 pins (port `test_mode`), open | sign-off RR1d |
-| Clock slew | at most 60 ps | 48.7 ps at TT | sign-off RR1d |
-| Port skew, clk | at most 47.1 ps | 32.9 ps | sign-off RR1d |
-| SLVT share | at most 32% (frozen target 29%) | 30.2% (K8: 30.24%) | `scripts/check_vt_share.py`, RR1d |
-| Register skew at SS | about 35 ps (plan) | 25 ps placement (R5c), 52.5 ps extracted | `scripts/report_clock_tree.tcl`, RR1d |
+| Throughput | 4 samples/cycle | 4.000 | bench `test=workload`, release run |
+| Phase updates | at least 249.4 per 1,000 cycles | 250.0 | bench `test=workload`, release run |
+| ADC to output | at most 7 cycles | 5 cycles | bench assertion, release run |
+| Error to tap in use | at most 14 cycles | 12 cycles | bench assertion, release run |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release run |
+| Coverage | 90% of lines and branches | 99.9% and 99.4% | release run |
+| Cells | 48,000 planned (96,000 ceiling) | 41,965 at synthesis, 43,648 routed | release run, `scripts/check_vt_share.py` |
+| Die area | at most 14,180 um2 | 14,176 um2 (266.233 x 53.247 um) | release run |
+| Starting utilization | 52% | 52.6% | `scripts/check_floorplan.tcl`, release run |
+| Setup slack at SS | at least 0 (frozen aim 25 ps) | +18.0 ps (aim missed) | release run |
+| Hold slack | at least 0 | +10.3 ps (FF) | release run |
+| Setup and hold uncertainty | 28 ps and 8 ps | in the SDC, checked by sign-off | release run |
+| Slew | at most 320 ps | met (0 pins over) | release run |
+| Clock slew | at most 60 ps | 49.0 ps at TT | release run |
+| Port skew, clk | at most 47.1 ps | 32.9 ps | release run |
+| SLVT share | at most 32% (frozen target 29%) | 30.24% (ECO: 30.28%) | `scripts/check_vt_share.py`, release run |
+| Register skew at SS | about 35 ps (plan) | 25 ps placement (R5c), 51.8 ps extracted | `scripts/report_clock_tree.tcl`, release run |
+| Macro clock arrival | at or ahead of the register mean | 11.2 ps ahead (SS) | `scripts/report_clock_tree.tcl`, release run |
 | Hold buffers | hundreds (plan) | 1,541 at the tree, 97 at global route | R5c logs, runs/010 |
-| Scan chains | at most 250 flops | 32 chains, at most 132 flops, shift passes | `scripts/check_scan_shift.sh`, RR1d |
-| Static IR drop | at most 3% per rail | 1.88% VDD, 2.32% VSS | sign-off RR1d |
-| DRC, LVS, routing | clean | 0, passed, 0 markers | sign-off RR1d |
-| Kit-update ECO | SIGNOFF PASS, no banned cell | open: slew on the `test_mode` net (4 pins, 551 ps); setup +11.2 ps SS; 0 banned instances | sign-off of K8, `scripts/check_banned_cells.py` |
+| Scan chains | at most 250 flops | 32 chains, at most 132 flops, shift passes | `scripts/check_scan_shift.sh`, release run |
+| Static IR drop | at most 3% per rail | 1.88% VDD, 2.32% VSS | release run |
+| Power | (estimate) | 137.6 mW at TT | release run |
+| DRC, LVS, routing | clean | 0, passed, 0 markers | release run |
+| Kit-update ECO | SIGNOFF PASS, no banned cell | SIGNOFF PASS; setup +13.8 ps SS, hold +11.2 ps FF; 0 banned instances | release run, `scripts/check_banned_cells.py` |
 
 ## Tools
 
@@ -140,7 +158,7 @@ judge them. The commands are listed below.
 | `make final-checks`, `make eco-checks` | the project's own checks on the frozen or the ECO database: floorplan targets, scan shift, SLVT share, clock skew and insertion delay, four-state reset, and banned cells on the ECO |
 | `make early` | `signoff run --early` on the placed database |
 | `make placement-picture` | `runs/placement.png` style picture of a placed database, cells coloured by unit |
-| `make signoff` | rebuilds from synthesis to GDS, the closure and the ECO, runs `signoff run` on `signoff/tieq.toml` and `signoff/tieq_eco.toml` with the own checks of each, and writes the views of both |
+| `make signoff` | rebuilds from synthesis to GDS, the closure and the ECO, runs `signoff run` on `signoff/tieq.toml` and `signoff/tieq_eco.toml` with the own checks of each, and writes the views of both; `CORES=` sets the flow's threads (8 by default; the release run used 12, and its databases equal those built on 8); about four hours on 12 threads |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed
 files. Checks of the project's own cover only what `signoff` does not measure:
