@@ -12,9 +12,30 @@
 # tree net directly, and a BUFx4 took 110 ps at SS to drive them, so the
 # buffer is a BUFx12 like the tree's. cts_balance.tcl then moves each buffer
 # to the tree net that clocks its macro just ahead of the registers.
+#
+# A gated port's clock gate (specification 4.6) hangs on that buffer in
+# place of the pin and stands beside it. It drives its pin alone: an ICGx1
+# gives 170 ps of slew into 25 fF at TT, so the gate becomes an ICGx8DC
+# (about 30 ps into the pin and its stub).
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+
+# the macro pin behind an entry of ::macro_clock_pins: the pin itself, or the
+# pin that the entry's clock gate drives
+proc macro_pin_iterm {inst pin_name} {
+    if {![string match gate:* $pin_name]} {
+        return [$inst findITerm $pin_name]
+    }
+    set gate [[ord::get_db_block] findInst [string range $pin_name 5 end]]
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load getInst] eq $inst} {
+            return $load
+        }
+    }
+    utl::error FLW 925 "Clock gate [$gate getName] does not drive [$inst getName]."
+}
 
 proc clock_root {net} {
     while {1} {
@@ -52,7 +73,7 @@ foreach pin $::macro_clock_pins {
 dict for {inst_name pins} $macro_pins {
     set inst [$block findInst $inst_name]
     lassign [lindex $pins 0] pin_name root_name
-    lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+    lassign [[macro_pin_iterm $inst $pin_name] getAvgXY] found x y
 
     # nearest register leaf of the same clock
     set best_net  NULL
@@ -89,17 +110,35 @@ dict for {inst_name pins} $macro_pins {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-        [$inst findITerm [lindex $pin 0]] connect $net
-    }
     set box [$inst getBBox]
-    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set west [expr {abs($x - [$box xMin]) < abs($x - [$box xMax])}]
+    if {$west} {
         set bx [expr {[$box xMin] - 2 * $dbu - [$buffer_master getWidth]}]
     } else {
         set bx [expr {[$box xMax] + 2 * $dbu}]
     }
     $buffer setLocation $bx $y
     $buffer setPlacementStatus PLACED
+    foreach pin $pins {
+        set pin_name [lindex $pin 0]
+        if {![string match gate:* $pin_name]} {
+            [$inst findITerm $pin_name] connect $net
+            continue
+        }
+        # the gate between the buffer and the macro edge, at its pin's height
+        set gate [$block findInst [string range $pin_name 5 end]]
+        $gate swapMaster $macro_gate_master
+        [$gate findITerm CLK] connect $net
+        lassign [[macro_pin_iterm $inst $pin_name] getAvgXY] found px py
+        if {$west} {
+            set gx [expr {[$box xMin] - $dbu - [$macro_gate_master getWidth]}]
+        } else {
+            set gx [expr {[$box xMax] + $dbu}]
+        }
+        $gate setLocation $gx $py
+        $gate setPlacementStatus PLACED
+        utl::info FLW 926 "[$gate getName] gates [$inst getName] from [$buffer getName]."
+    }
     utl::info FLW 924 [format "%s clocked by %s from %s, %.1f um from its nearest register" \
         $inst_name [$buffer getName] [$parent getName] [expr {$best_dist / double($dbu)}]]
 }

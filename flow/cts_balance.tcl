@@ -80,6 +80,25 @@ proc balance_sink_kind {inst} {
     return other
 }
 
+# A clock gate that drives a macro clock pin (specification 4.6) belongs to
+# the macro's group: it hangs on the macro's clock buffer, and its pin counts
+# with the macro's other pins against the macro window.
+proc balance_macro_gate {inst} {
+    if {[balance_sink_kind $inst] ne "gate"} {
+        return 0
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Clock pins of the registers and macros below a net, through buffers and gates
 proc balance_sinks {net {through_gates 1}} {
     set pins {}
@@ -149,6 +168,9 @@ proc balance_walk {block clock_name} {
             foreach load [[$output getNet] getITerms] {
                 if {[$load isInputSignal]} {
                     lappend loads [balance_sink_kind [$load getInst]]
+                    if {[balance_macro_gate [$load getInst]]} {
+                        lappend loads macro
+                    }
                 }
             }
             if {"macro" in $loads} {

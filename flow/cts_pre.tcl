@@ -32,4 +32,36 @@ foreach clock [all_clocks] {
         }
     }
 }
-utl::info FLW 922 "[llength $::macro_clock_pins] macro clock pins taken off the clock nets."
+
+# The clock gates of the macro ports (specification 4.6) leave the net too:
+# each drives one macro clock pin, and joins its macro's clock buffer in
+# cts.tcl, so that the gate and the pin sit together beside the macro. A gate
+# in the tree would get a subtree of its own for a single pin, far from the
+# pin.
+set gates 0
+foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+        set net [$block findNet [get_full_name $source]]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set out [[$inst findITerm GCLK] getNet]
+            if {$out eq "NULL"} continue
+            set macros {}
+            set others 0
+            foreach load [$out getITerms] {
+                if {![$load isInputSignal]} continue
+                if {[[[$load getInst] getMaster] isBlock]} {
+                    lappend macros [[$load getInst] getName]
+                } else {
+                    incr others
+                }
+            }
+            if {[llength $macros] != 1 || $others} continue
+            lappend ::macro_clock_pins [list [lindex $macros 0] "gate:[$inst getName]" [$net getName]]
+            $iterm disconnect
+            incr gates
+        }
+    }
+}
+utl::info FLW 922 "[llength $::macro_clock_pins] macro clock pins taken off the clock nets, $gates of them through a clock gate of their own."

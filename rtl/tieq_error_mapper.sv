@@ -141,6 +141,7 @@ module tieq_error_mapper (
         .BITS  (ENTRY_BITS)
     ) u_fifo (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (fifo_read),
         .read_address  (next_read_pointer[5:0]),
         .read_data     (head),

@@ -185,6 +185,7 @@ module tieq_front_end (
 
     tieq_history u_history (
         .clk           (clk),
+        .scan_en       (scan_en),
         .write_enable  (hold_valid[HOLD_STAGES-1]),
         .write_index   (written_index[7:0]),
         .write_data    (hold_data[HOLD_STAGES-1]),

@@ -4,6 +4,7 @@
 
 module tieq_history (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        write_enable,
     input  logic [7:0]  write_index,
     input  logic [39:0] write_data,
@@ -20,6 +21,7 @@ module tieq_history (
         .BITS  (40)
     ) u_even (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (read_enable[0]),
         .read_address  (read_address0),
         .read_data     (read_data0),
@@ -33,6 +35,7 @@ module tieq_history (
         .BITS  (40)
     ) u_odd (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (read_enable[1]),
         .read_address  (read_address1),
         .read_data     (read_data1),

@@ -1,12 +1,20 @@
 // ============================================================================
 // tieq_ram_1r1w.sv   one-read one-write register file wrapper
 // ============================================================================
+// Each clock pin of the macro costs its Liberty energy on every edge it sees,
+// whether the port is enabled or not, so each port's clock is gated by the
+// port's own enable (specification 4.6). A read port whose enable is tied
+// high (GATE_READ = 0) keeps the free clock: a gate held open saves nothing.
+// The gates pass every edge while test_enable (scan_en) is high, as the
+// other clock gates do.
 
 module tieq_ram_1r1w #(
-    parameter int WORDS = 32,
-    parameter int BITS  = 46
+    parameter int WORDS     = 32,
+    parameter int BITS      = 46,
+    parameter bit GATE_READ = 1'b1
 ) (
     input  logic                     clk,
+    input  logic                     test_enable,
     input  logic                     read_enable,
     input  logic [$clog2(WORDS)-1:0] read_address,
     output logic [BITS-1:0]          read_data,
@@ -28,6 +36,37 @@ module tieq_ram_1r1w #(
     assign macro_write_mask = {MACRO_BITS{1'b1}};
     assign read_data = macro_read_data[BITS-1:0];
 
+    // ========================================================================
+    // Port clocks
+    // ========================================================================
+
+    logic read_clk;
+    logic write_clk;
+
+    generate
+        if (GATE_READ) begin : g_read_gate
+            tieq_clock_gate u_read_gate (
+                .clk         (clk),
+                .enable      (read_enable),
+                .test_enable (test_enable),
+                .gated_clk   (read_clk)
+            );
+        end else begin : g_read_free
+            assign read_clk = clk;
+        end
+    endgenerate
+
+    tieq_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
+    // ========================================================================
+    // Macro
+    // ========================================================================
+
     generate
         if (WORDS == 32 && BITS <= 46) begin : g_32x46
             fakeregfile_32x46 u_macro (
@@ -38,8 +77,8 @@ module tieq_ram_1r1w #(
                 .waddr_in  (write_address),
                 .wen_in    (write_enable),
                 .wmask_in  (macro_write_mask),
-                .rclk      (clk),
-                .wclk      (clk)
+                .rclk      (read_clk),
+                .wclk      (write_clk)
             );
         end else if (WORDS == 64 && BITS <= 64) begin : g_64x64
             fakeregfile_64x64 u_macro (
@@ -50,8 +89,8 @@ module tieq_ram_1r1w #(
                 .waddr_in  (write_address),
                 .wen_in    (write_enable),
                 .wmask_in  (macro_write_mask),
-                .rclk      (clk),
-                .wclk      (clk)
+                .rclk      (read_clk),
+                .wclk      (write_clk)
             );
         end else if (WORDS == 128 && BITS <= 64) begin : g_128x64
             fakeregfile_128x64 u_macro (
@@ -62,8 +101,8 @@ module tieq_ram_1r1w #(
                 .waddr_in  (write_address),
                 .wen_in    (write_enable),
                 .wmask_in  (macro_write_mask),
-                .rclk      (clk),
-                .wclk      (clk)
+                .rclk      (read_clk),
+                .wclk      (write_clk)
             );
         end
     endgenerate

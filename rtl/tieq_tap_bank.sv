@@ -78,12 +78,16 @@ module tieq_tap_bank #(
     // ========================================================================
     // Bank macros
     // ========================================================================
+    // The lane reads a tap set on every cycle, so the read clocks stay free;
+    // the write clocks are gated by write_valid.
 
     tieq_ram_1r1w #(
         .WORDS (32),
-        .BITS  (44)
+        .BITS      (44),
+        .GATE_READ (1'b0)
     ) u_bank0 (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (1'b1),
         .read_address  (read_address),
         .read_data     (taps[43:0]),
@@ -94,9 +98,11 @@ module tieq_tap_bank #(
 
     tieq_ram_1r1w #(
         .WORDS (32),
-        .BITS  (44)
+        .BITS      (44),
+        .GATE_READ (1'b0)
     ) u_bank1 (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (1'b1),
         .read_address  (read_address),
         .read_data     (taps[87:44]),
