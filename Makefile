@@ -10,7 +10,7 @@ CORES     ?= 8
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(CORES)
 
-.PHONY: synth floorplan place route final closure early signoff final-checks eco-checks final-floorplan final-scan final-vt final-clock-tree final-clock-tree-case check-floorplan check-floorplan-cases check-scan check-scan-cases check-reset-x clean-flow
+.PHONY: synth floorplan place route final closure early signoff final-checks eco-checks final-floorplan final-scan final-vt final-clock-tree final-clock-tree-case check-floorplan check-floorplan-cases check-scan check-scan-cases check-reset-x check-ram-clock-gate check-ram-clock-gate-case clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -77,6 +77,22 @@ check-scan-cases: place
 check-reset-x:
 	scripts/check_reset_x.sh
 
+RAM_GATE_CASES = build/ram_clock_gate
+
+check-ram-clock-gate:
+	scripts/check_ram_clock_gate.sh
+
+# The check must fail on a write clock gate whose enable is tied high, and
+# through the read data on one whose enable is tied low.
+check-ram-clock-gate-case:
+	mkdir -p $(RAM_GATE_CASES)
+	! RAM_GATE_DIR=$(RAM_GATE_CASES)/open scripts/check_ram_clock_gate.sh --patch tests/cases/ram_clock_gate_open.patch > $(RAM_GATE_CASES)/open.log
+	tail -n 1 $(RAM_GATE_CASES)/open.log
+	grep -q "^RAM CLOCK GATE FAIL: icarus FAIL read data 0, write clock [1-9].*verilator FAIL read data 0, write clock [1-9]" $(RAM_GATE_CASES)/open.log
+	! RAM_GATE_DIR=$(RAM_GATE_CASES)/shut scripts/check_ram_clock_gate.sh --patch tests/cases/ram_clock_gate_shut.patch > $(RAM_GATE_CASES)/shut.log
+	tail -n 1 $(RAM_GATE_CASES)/shut.log
+	grep -q "^RAM CLOCK GATE FAIL: icarus FAIL read data [1-9].*verilator FAIL read data [1-9]" $(RAM_GATE_CASES)/shut.log
+
 # Sign-off of the closure database and the project's own checks on it, then
 # the kit-update ECO with its sign-off and checks, then the hand-off views of
 # both. Every step runs even when an earlier one fails.
@@ -93,7 +109,7 @@ signoff: closure
 
 CHECK_VARIANT ?= closure
 CHECK_RESULTS  = $(WORK)/results/asap7/tieq/$(CHECK_VARIANT)
-FINAL_CHECKS   = final-floorplan final-scan final-vt final-clock-tree final-clock-tree-case check-reset-x
+FINAL_CHECKS   = final-floorplan final-scan final-vt final-clock-tree final-clock-tree-case check-reset-x check-ram-clock-gate
 
 final-checks:
 	$(MAKE) -k $(FINAL_CHECKS) CHECK_VARIANT=closure
@@ -160,6 +176,7 @@ ci-checks:
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $(CI_OUT)/vt_share_case.log
 	scripts/check_reset_x.sh
 	! XCHECK_DIR=$(CI_OUT)/xcheck_case scripts/check_reset_x.sh --patch tests/cases/reset_x_ready.patch > $(CI_OUT)/xcheck_case.log
+	$(MAKE) check-ram-clock-gate check-ram-clock-gate-case
 
 # ----------------------------------------------------------------------------
 # Kit update, ECO, views and pictures

@@ -465,16 +465,18 @@ builds one register tree for each clock from BUFx12 buffers. Its clock wires
 are estimated with the resistance and capacitance fitted to extraction
 (``flow/layer_rc.tcl``) and routed on M4 and above. The 15 clock gates of
 ``clk`` are sinks of that tree, each with a subtree of its own. The macro clock
-pins are taken off the clock net before the tree is built, because the builder
-would otherwise give the 12 macros a tree of their own. Each macro then gets
-one BUFx12 beside its two clock pins, which load 25 fF each (a BUFx4 took
-110 ps at SS to drive them).
+pins, and the 14 gates of the gated macro ports (section 8.2), are taken off
+the clock net before the tree is built, because the builder would otherwise
+give the 12 macros a tree of their own. Each macro then gets one BUFx12 beside
+its clock pins, which load 25 fF each (a BUFx4 took 110 ps at SS to drive
+them). The buffer drives the free pins and the gates of the gated ones. Each
+gate stands between the buffer and the macro edge and drives its one pin.
 
 The builder balances the number of levels, not delay. The gated branches then
 arrive up to 40 ps apart from the free ones, and the macro buffers up to 80 ps
 after the registers. A balancing step (``flow/cts_balance.tcl``) follows, in
 up to six passes. It treats each clock gate with its subtree, and each macro
-buffer, as one group and brings the group's mean arrival into a window around
+buffer with its gates and pins, as one group and brings the group's mean arrival into a window around
 the mean arrival of all ``clk`` registers. The windows are given below.
 
 ==================  ==========================================
@@ -568,6 +570,9 @@ by soft blockages.
 8 Power
 =======
 
+8.1 Supply grid
+---------------
+
 The grid has M1 and M2 followpins, M5 to M7 straps, and a mesh of M8 and M9 whose
 straps are the block's supply pins. Every macro has its own grid over it, with
 M5 straps at a 0.96 um pitch on its M4 rails and M6 and M7 straps joined
@@ -584,6 +589,40 @@ each macro's own Liberty power (about 5.7 mW for each register file and
 every instance carries at least the specification's SRAM power, and a drop
 within 3% there is within 3% at the specification's figures. It is a
 conservative load.
+
+8.2 Macro port clocks
+---------------------
+
+Each register-file clock pin costs 1.345 pJ on every rising and every falling
+edge, whether its port is enabled or not, which is 2.86 mW a pin at 1.0625 GHz.
+Most ports are idle on most cycles, so each port's clock is gated by the port's
+own enable through ``tieq_clock_gate`` inside ``tieq_ram_1r1w``. The macro's
+enable pins are driven as before, so a gated port behaves exactly as a free
+one: the macro writes only with ``wen_in`` high and changes its read data only
+with ``ren_in`` high. The gates pass every edge while ``scan_en`` is high, as
+the other clock gates do. The ports and their activity in the workload run
+(release 1.0, runs/016) are given below.
+
+=======================  =====  ========================  ==============  ==================
+Port                     Pins   Enable                    Enabled cycles  Clock
+=======================  =====  ========================  ==============  ==================
+Tap bank write           8      ``write_valid``           4.4 to 4.6%     gated
+Tap bank read            8      tied high                 100%            free
+History write            2      word index parity         49%             gated
+History read             2      ``hist_read_enable``      18% and 36%     gated
+Error FIFO write         1      ``fifo_write``            18%             gated
+Error FIFO read          1      ``fifo_read``             36%             gated
+Master taps (single)     1      not gated                 n/a             free
+=======================  =====  ========================  ==============  ==================
+
+A tap bank reads a tap set on every cycle, so its read clocks stay free: a gate
+held open would save nothing, and an ICG whose enable is tied high passes no
+edge in OpenSTA, which would leave the bank's read paths untimed in the flow.
+The single-port master-tap macro is outside this change. The enable of each
+gate is a timed path, checked by the ICG's setup and hold arcs at every corner.
+In the clock tree each gate stands beside its macro's clock buffer and is
+sized to ``ICGx8DC``, because an ``ICGx1`` driving a 25 fF macro pin has about
+170 ps of slew at TT (section 6.8).
 
 9 Sizes and margins
 ===================

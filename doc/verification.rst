@@ -85,14 +85,59 @@ Branches    497 of 500       carrier table default arm, ``test_mode``
 The carrier table's default arm cannot be reached, because the quarter-wave
 angle is an offset of 0 to 255 or its complement of 1 to 256, and the case
 lists 0 to 256. ``test_mode`` is held at 0 by the
-bench (section 4).
+bench (section 5).
 
 The whole sign-off run of R4 (runs/006) simulated all eleven runs on the
 synthesized netlist and on the routed final netlist, each from three random
 starts and from all ones, and all passed. It also caught 30 of 30 mutants and
 20 of 20 in control logic on the default draw.
 
-4 Known gaps
+4 Macro clock gates
+===================
+
+The bench ``tests/benches/ram_clock_gate_tb.sv`` tests the register-file
+wrapper ``tieq_ram_1r1w`` alone, with the macro models and the model of the
+kit's clock gate cell. It builds the wrapper in the forms listed below, three
+of which are those of the design.
+
+==========  ==========  =============  ================================
+Words       Bits        Read clock     Used as
+==========  ==========  =============  ================================
+32          44          free           lane tap bank
+128         40          gated          sample history
+64          56          gated          error FIFO
+32          44          gated          not in the design
+==========  ==========  =============  ================================
+
+Each wrapper is filled, then run for about 4,000 cycles of random enables,
+addresses, data and ``test_enable``, and every word is read back at the end.
+The enable density changes every 256 cycles. Inputs change on the rising
+edge of ``clk``, as they do from the design's flops.
+
+A reference memory in the bench behaves as the macro on free-running clocks.
+The read data is compared with it in every cycle, also while it must hold. A
+read of the word written in the same cycle is not checked, because the macro
+leaves it undefined. Rising edges at the macro's ``wclk`` and ``rclk`` pins
+are counted from one falling edge of ``clk`` to the next. A pin must see
+exactly one edge, at the rise of ``clk``, in every cycle in which its port
+enable or ``test_enable`` is high, and none in any other cycle. The read pin
+of a wrapper with ``GATE_READ`` = 0 must see every edge.
+
+``make check-ram-clock-gate`` runs ``scripts/check_ram_clock_gate.sh``,
+which builds the bench with Icarus and with Verilator and passes only when
+both print ``PASS``. Both are run because a race between a gated clock and
+its data can show in one scheduler and not in the other. Their random draws
+differ, so the two runs also see different stimulus.
+
+``make check-ram-clock-gate-case`` applies two faults to a copy of the
+wrapper and expects the check to fail on each. With
+``tests/cases/ram_clock_gate_open.patch`` the write gate's enable is tied
+high, the data still match, and only the write clock count fails. With
+``tests/cases/ram_clock_gate_shut.patch`` the enable is tied low and the
+read data fail. Both targets run in ``make ci`` and take about 30 s
+together.
+
+5 Known gaps
 ============
 
 The following weaknesses are known and are not covered by the bench.
