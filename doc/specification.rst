@@ -154,6 +154,49 @@ only accepted words and the write edge of a word never moves. Word ``w`` is stor
 address ``w[7:1]``, so the history holds the newest 256 words. Bits 39:0 of a
 history entry hold the word with sample ``j`` at bits ``10j+9:10j``.
 
+4.5 Memory ports
+----------------
+
+The memories are the kit macros of section 9.2. Each register file has one
+read port and one write port, each with its own enable and its own clock pin,
+and the master-tap macro has one port with a chip enable. The enables, their
+share of cycles in the sustained workload run of release 1.0 (run RR1e,
+runs/016) and the port clocks (section 4.6) are given below.
+
+=======================  =====  ========================  ==============  ======
+Port                     Pins   Enable                    Enabled cycles  Clock
+=======================  =====  ========================  ==============  ======
+Tap bank write           8      ``write_valid``           4.4 to 4.6%     gated
+Tap bank read            8      tied high                 100%            free
+History write            2      word index parity         49%             gated
+History read             2      ``hist_read_enable``      18% and 36%     gated
+Error FIFO write         1      ``fifo_write``            18%             gated
+Error FIFO read          1      ``fifo_read``             36%             gated
+Master taps              1      ``master_enable``         72%             free
+=======================  =====  ========================  ==============  ======
+
+4.6 Memory port clocks
+----------------------
+
+Each register-file clock pin costs 1.345 pJ on every rising and every falling
+edge, whether its port is enabled or not, which is 2.86 mW a pin at 1.0625 GHz.
+Most ports are idle on most cycles, so each port's clock is gated by the port's
+own enable through ``tieq_clock_gate`` inside ``tieq_ram_1r1w``. The macro's
+enable pins are driven as before, so a gated port behaves exactly as a free
+one: the macro writes only with ``wen_in`` high and changes its read data only
+with ``ren_in`` high. The gates pass every edge while ``scan_en`` is high, as
+the other clock gates do.
+
+A tap bank reads a tap set on every cycle, so its read clocks stay free: a gate
+held open would save nothing, and an ICG whose enable is tied high passes no
+edge in OpenSTA, which would leave the bank's read paths untimed in the flow.
+The single-port master-tap macro keeps its free clock: it is enabled on 72% of
+the workload's cycles, and on every cycle at the full update rate. The enable of each
+gate is a timed path, checked by the ICG's setup and hold arcs at every corner.
+In the clock tree each gate stands beside its macro's clock buffer and is
+sized to ``ICGx8DC``, because an ``ICGx1`` driving a 25 fF macro pin has about
+170 ps of slew at TT (section 6.8).
+
 5 Adaptation
 ============
 
@@ -358,12 +401,12 @@ The ring addresses one master tap by phase and tap index.
 6.1 Clocks
 ----------
 
-=============  ==========  ===========  ==========  ===================================
-Clock          Port        Functional   Scan shift  Domain
-=============  ==========  ===========  ==========  ===================================
-``clk``        ``clk``     941.176 ps   5.0 ns      everything except the ring node
-``ring_clk``   ``ring_clk`` 10.0 ns     5.0 ns      ring node, ring side of the crossing
-=============  ==========  ===========  ==========  ===================================
+=============  ============  ===========  ==========  ===================================
+Clock          Port          Functional   Scan shift  Domain
+=============  ============  ===========  ==========  ===================================
+``clk``        ``clk``       941.176 ps   5.0 ns      everything except the ring node
+``ring_clk``   ``ring_clk``  10.0 ns      5.0 ns      ring node, ring side of the crossing
+=============  ============  ===========  ==========  ===================================
 
 The clocks are asynchronous to each other. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps on both, in both modes.
@@ -465,7 +508,7 @@ builds one register tree for each clock from BUFx12 buffers. Its clock wires
 are estimated with the resistance and capacitance fitted to extraction
 (``flow/layer_rc.tcl``) and routed on M4 and above. The 15 clock gates of
 ``clk`` are sinks of that tree, each with a subtree of its own. The macro clock
-pins, and the 14 gates of the gated macro ports (section 8.2), are taken off
+pins, and the 14 gates of the gated macro ports (section 4.6), are taken off
 the clock net before the tree is built, because the builder would otherwise
 give the 12 macros a tree of their own. Each macro then gets one BUFx12 beside
 its clock pins, which load 25 fF each (a BUFx4 took 110 ps at SS to drive
@@ -570,9 +613,6 @@ by soft blockages.
 8 Power
 =======
 
-8.1 Supply grid
----------------
-
 The grid has M1 and M2 followpins, M5 to M7 straps, and a mesh of M8 and M9 whose
 straps are the block's supply pins. Every macro has its own grid over it, with
 M5 straps at a 0.96 um pitch on its M4 rails and M6 and M7 straps joined
@@ -584,45 +624,12 @@ that the pin edge stays clear.
 Static IR drop is limited to 3% per rail, with the supply fed at the chip's
 bump points on M9 at a 50 um pitch. SRAM power for the analysis is 3 mW per
 32 x 46 macro and 6 mW for each other macro. Sign-off adds these figures to
-each macro's own Liberty power (about 5.7 mW for each register file and
-2.9 mW for the single-port macro, from their clock pins at 1.0625 GHz), so
+each macro's own Liberty power (up to 5.7 mW for each register file and
+2.9 mW for the single-port macro, from their clock pins at 1.0625 GHz, less
+where a port clock is gated as section 4.6 describes), so
 every instance carries at least the specification's SRAM power, and a drop
 within 3% there is within 3% at the specification's figures. It is a
 conservative load.
-
-8.2 Macro port clocks
----------------------
-
-Each register-file clock pin costs 1.345 pJ on every rising and every falling
-edge, whether its port is enabled or not, which is 2.86 mW a pin at 1.0625 GHz.
-Most ports are idle on most cycles, so each port's clock is gated by the port's
-own enable through ``tieq_clock_gate`` inside ``tieq_ram_1r1w``. The macro's
-enable pins are driven as before, so a gated port behaves exactly as a free
-one: the macro writes only with ``wen_in`` high and changes its read data only
-with ``ren_in`` high. The gates pass every edge while ``scan_en`` is high, as
-the other clock gates do. The ports and their activity in the workload run
-(release 1.0, runs/016) are given below.
-
-=======================  =====  ========================  ==============  ==================
-Port                     Pins   Enable                    Enabled cycles  Clock
-=======================  =====  ========================  ==============  ==================
-Tap bank write           8      ``write_valid``           4.4 to 4.6%     gated
-Tap bank read            8      tied high                 100%            free
-History write            2      word index parity         49%             gated
-History read             2      ``hist_read_enable``      18% and 36%     gated
-Error FIFO write         1      ``fifo_write``            18%             gated
-Error FIFO read          1      ``fifo_read``             36%             gated
-Master taps (single)     1      not gated                 n/a             free
-=======================  =====  ========================  ==============  ==================
-
-A tap bank reads a tap set on every cycle, so its read clocks stay free: a gate
-held open would save nothing, and an ICG whose enable is tied high passes no
-edge in OpenSTA, which would leave the bank's read paths untimed in the flow.
-The single-port master-tap macro is outside this change. The enable of each
-gate is a timed path, checked by the ICG's setup and hold arcs at every corner.
-In the clock tree each gate stands beside its macro's clock buffer and is
-sized to ``ICGx8DC``, because an ``ICGx1`` driving a 25 fF macro pin has about
-170 ps of slew at TT (section 6.8).
 
 9 Sizes and margins
 ===================

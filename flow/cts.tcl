@@ -13,7 +13,7 @@
 # buffer is a BUFx12 like the tree's. cts_balance.tcl then moves each buffer
 # to the tree net that clocks its macro just ahead of the registers.
 #
-# A gated port's clock gate (specification 8.2) hangs on that buffer in
+# A gated port's clock gate (specification 4.6) hangs on that buffer in
 # place of the pin and stands beside it. It drives its pin alone: an ICGx1
 # gives 170 ps of slew into 25 fF at TT, so the gate becomes an ICGx8DC
 # (about 30 ps into the pin and its stub).

@@ -80,7 +80,7 @@ proc balance_sink_kind {inst} {
     return other
 }
 
-# A clock gate that drives a macro clock pin (specification 8.2) belongs to
+# A clock gate that drives a macro clock pin (specification 4.6) belongs to
 # the macro's group: it hangs on the macro's clock buffer, and its pin counts
 # with the macro's other pins against the macro window.
 proc balance_macro_gate {inst} {

@@ -33,7 +33,7 @@ foreach clock [all_clocks] {
     }
 }
 
-# The clock gates of the macro ports (specification 8.2) leave the net too:
+# The clock gates of the macro ports (specification 4.6) leave the net too:
 # each drives one macro clock pin, and joins its macro's clock buffer in
 # cts.tcl, so that the gate and the pin sit together beside the macro. A gate
 # in the tree would get a subtree of its own for a single pin, far from the

@@ -3,7 +3,7 @@
 // ============================================================================
 // Each clock pin of the macro costs its Liberty energy on every edge it sees,
 // whether the port is enabled or not, so each port's clock is gated by the
-// port's own enable (specification 8.2). A read port whose enable is tied
+// port's own enable (specification 4.6). A read port whose enable is tied
 // high (GATE_READ = 0) keeps the free clock: a gate held open saves nothing.
 // The gates pass every edge while test_enable (scan_en) is high, as the
 // other clock gates do.
