@@ -222,41 +222,50 @@ proc incr_route_global {} {
 }
 
 # The detailed router can stop on DRT-1231, a pin without access point, on
-# a net that the round did not touch. That net loses its wires too, and the
-# route runs again.
+# a net that the round did not touch. Every signal net of that pin's cell
+# then loses its wires too, and the route runs again. Only the pins that the
+# last attempt named count, since the log holds every attempt.
 proc incr_route_detailed {drc_report} {
     set block [ord::get_db_block]
     set log_name $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set attempts [expr {[info exists ::env(ROUTE_ATTEMPTS)] ? $::env(ROUTE_ATTEMPTS) : 3}]
+    set seen 0
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        set start [clock seconds]
         if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+            utl::info FLW 979 "Detailed route attempt $attempt ended after [expr {[clock seconds] - $start}] s."
             return
         }
         if {![string match *DRT-1231* $message]} {
             error $message
         }
+        utl::info FLW 979 "Detailed route attempt $attempt stopped on DRT-1231 after [expr {[clock seconds] - $start}] s."
         set log [open $log_name]
         set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
         close $log
-        foreach {line pin} $pins {
+        set new_pins [lrange $pins $seen end]
+        set seen [llength $pins]
+        if {![llength $new_pins]} {
+            utl::error FLW 985 "Attempt $attempt: DRT-1231 without a pin name in the log."
+        }
+        foreach {line pin} $new_pins {
             # The log prints the database's name, escapes included
             set iterm [$block findITerm $pin]
             if {$iterm eq "NULL"} {
                 set iterm [$block findITerm [string map {\\ {}} $pin]]
             }
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                utl::error FLW 985 "Attempt $attempt: no net found at $pin."
+            if {$iterm eq "NULL"} {
+                utl::error FLW 986 "Attempt $attempt: no pin found at $pin."
             }
-            if {[[$iterm getNet] getWire] eq "NULL"} {
-                utl::error FLW 986 "Attempt $attempt: [[$iterm getNet] getName] at $pin has no wires left to destroy."
-            }
-            set wire [[$iterm getNet] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                utl::info FLW 980 "Attempt $attempt: [[$iterm getNet] getName] at $pin loses its wires."
+            foreach other [[$iterm getInst] getITerms] {
+                set net [$other getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                utl::info FLW 980 "Attempt $attempt: [$net getName] at $pin's cell loses its wires."
             }
         }
     }
-    utl::error FLW 981 "Detailed routing stopped on DRT-1231 three times."
+    utl::error FLW 981 "Detailed routing stopped on DRT-1231 $attempts times."
 }
 
 # ----------------------------------------------------------------------------

@@ -26,6 +26,14 @@ report_tns
 source [file join [file dirname [info script]] vt_swap_procs.tcl]
 vt_swap_rounds 10 6
 
+# ----------------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------------
+# SLVT cells with slack go to LVT, and none takes a path below 40 ps: on
+# release 1.0's routed database this moved 10,646 of 13,199 SLVT cells and
+# left the worst setup slack where it was (runs/017).
+vt_recover_rounds 40 {150 100 70 55}
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns

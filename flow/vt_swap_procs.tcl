@@ -107,3 +107,80 @@ proc vt_swap_slew_drivers {max_rounds {skip vt_swap_no_skip}} {
     utl::info FLW 964 "$swapped slew drivers swapped to a faster Vt."
     return $swapped
 }
+
+# ----------------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------------
+# SLVT logic cells whose worst setup slack is above a threshold go to LVT, a
+# round at a time with falling thresholds. After each round the cells of the
+# round that lie on a path now below FLOOR_PS go back to SLVT, so that no
+# path that had the floor loses it and no path below it changes. Slower cells
+# only gain hold. Flops are LVT or RVT already, and clock gates and clock
+# buffers keep their Vt.
+proc vt_cell_slack {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc vt_recover_rounds {floor thresholds {skip vt_swap_no_skip}} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set recovered 0
+    foreach threshold $thresholds {
+        # slacks first: a swap would make the next query time the design again
+        set moved [dict create]
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {_ASAP7_75t_SL$} $master] || [regexp {^(ICG|SDF|DFF)} $master]} continue
+            set slack [vt_cell_slack $inst]
+            if {$slack eq "" || $slack < $threshold} continue
+            set target_name [regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L}]
+            if {[$db findMaster $target_name] eq "NULL" || [$skip $target_name]} continue
+            dict set moved [$inst getName] [list $inst $master $target_name]
+        }
+        dict for {name entry} $moved {
+            lassign $entry inst master target_name
+            $inst swapMaster [$db findMaster $target_name]
+        }
+        set tried [dict size $moved]
+
+        # the round's cells on paths below the floor go back
+        set restored 0
+        for {set pass 1} {$pass <= 20} {incr pass} {
+            set back {}
+            foreach path_end [find_timing_paths -path_delay max -slack_max $floor -group_path_count 5000 -endpoint_path_count 1] {
+                foreach point [get_property $path_end points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin is_port]} continue
+                    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+                    if {[dict exists $moved $name]} {
+                        lappend back $name
+                    }
+                }
+            }
+            if {![llength $back]} break
+            foreach name [lsort -unique $back] {
+                lassign [dict get $moved $name] inst master target_name
+                $inst swapMaster [$db findMaster $master]
+                dict unset moved $name
+                incr restored
+            }
+        }
+        set count [dict size $moved]
+        incr recovered $count
+        utl::info FLW 965 [format "Vt recovery above %.0f ps: %d of %d cells to LVT, worst setup %.1f ps." \
+            $threshold $count $tried [sta::worst_slack -max]]
+    }
+    utl::info FLW 966 "$recovered SLVT cells recovered to LVT."
+    return $recovered
+}

@@ -114,6 +114,11 @@ modes     = ["func"]
 input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
+# Power at TT on the workload, release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 127.0
+
 # Power: the workload run's activity, fed at the chip's bumps
 # Each rail's bumps stand 50 um apart in one row across the block's middle
 # (y = 26.6 um), VDD at x = 25, 75 .. 225 um and VSS at x = 50, 100 .. 250 um.
