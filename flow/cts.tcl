@@ -14,13 +14,15 @@
 # to the tree net that clocks its macro just ahead of the registers.
 #
 # A gated port's clock gate (specification 4.6) hangs on that buffer in
-# place of the pin and stands beside it. It drives its pin alone: an ICGx1
-# gives 170 ps of slew into 25 fF at TT, so the gate becomes an ICGx8DC
-# (about 30 ps into the pin and its stub).
+# place of the pin and stands between it and the macro edge. It drives its
+# pin alone: an ICGx1 gives 170 ps of slew into 25 fF at TT, so the gate
+# becomes an ICGx5 (about 50 ps). The DC gates drive harder but want 36 ps
+# more enable setup at SS, and the history and FIFO read enables arrive late
+# in the cycle.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set macro_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 
 # the macro pin behind an entry of ::macro_clock_pins: the pin itself, or the
 # pin that the entry's clock gate drives
@@ -110,12 +112,14 @@ dict for {inst_name pins} $macro_pins {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
+    # gates next to the edge, the buffer beyond them
     set box [$inst getBBox]
     set west [expr {abs($x - [$box xMin]) < abs($x - [$box xMax])}]
+    set gap [expr {$dbu + [$macro_gate_master getWidth] + $dbu}]
     if {$west} {
-        set bx [expr {[$box xMin] - 2 * $dbu - [$buffer_master getWidth]}]
+        set bx [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
     } else {
-        set bx [expr {[$box xMax] + 2 * $dbu}]
+        set bx [expr {[$box xMax] + $gap}]
     }
     $buffer setLocation $bx $y
     $buffer setPlacementStatus PLACED
@@ -125,7 +129,7 @@ dict for {inst_name pins} $macro_pins {
             [$inst findITerm $pin_name] connect $net
             continue
         }
-        # the gate between the buffer and the macro edge, at its pin's height
+        # the gate at its pin's height
         set gate [$block findInst [string range $pin_name 5 end]]
         $gate swapMaster $macro_gate_master
         [$gate findITerm CLK] connect $net

@@ -16,7 +16,7 @@ set macro_reach       60.0
 set balance_passes    6
 set macro_window      {-30.0 0.0}
 set delay_master      BUFx2_ASAP7_75t_L
-set tap_master        BUFx4_ASAP7_75t_L
+set tap_master        BUFx12_ASAP7_75t_L
 set delay_estimate    15.0
 set tap_estimate      30.0
 set delay_limit       5
@@ -298,6 +298,10 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     foreach net $taps {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
+        # The net after the port's long-wire buffer is as early as the port's
+        # own on the estimate, but a group there skips the wire that the rest
+        # of the tree pays for on extraction (runs/017).
+        if {[string match wire* [[$driver getInst] getName]]} continue
         lassign [$driver getAvgXY] found x y
         set arrival [balance_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
         if {$arrival ne ""} {

@@ -5,10 +5,11 @@
 # ----------------------------------------------------------------------------
 # Tree builder arguments
 # ----------------------------------------------------------------------------
-# Registers behind the 20 clock gates were clocked up to 180 ps apart from the
-# free ones, so the builder balances levels across the gates too.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
-                         -buf_list $::env(CTS_BUF_LIST)]
+# Leaf clusters are kept within 30 um: at the builder's own 50 um, two leaves
+# along the south edge were routed over 86 to 141 um of M2 and M3 with up to
+# 115 ps of slew at their sinks (runs/017).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 30 \
+                         -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)]
 
 # ----------------------------------------------------------------------------
 # Macro clock pins
@@ -57,7 +58,12 @@ foreach clock [all_clocks] {
                     incr others
                 }
             }
-            if {[llength $macros] != 1 || $others} continue
+            if {[llength $macros] != 1 || $others} {
+                if {[llength $macros]} {
+                    utl::error FLW 927 "Clock gate [$inst getName] drives [llength $macros] macro pins and $others other pins."
+                }
+                continue
+            }
             lappend ::macro_clock_pins [list [lindex $macros 0] "gate:[$inst getName]" [$net getName]]
             $iterm disconnect
             incr gates
@@ -65,3 +71,8 @@ foreach clock [all_clocks] {
     }
 }
 utl::info FLW 922 "[llength $::macro_clock_pins] macro clock pins taken off the clock nets, $gates of them through a clock gate of their own."
+
+# every register-file port but the tap banks' reads has its gate
+if {$gates != 14 || [llength $::macro_clock_pins] != 23} {
+    utl::error FLW 928 "Expected 23 macro clock pins and 14 macro clock gates, found [llength $::macro_clock_pins] and $gates."
+}
