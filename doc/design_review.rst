@@ -348,3 +348,85 @@ below.
      - The bank macros clock at or ahead of the registers, so the
        set-pointer path needs no hold repair at SS. It remains a hold item
        at FF.
+
+6 Review of the gated macro clocks
+==================================
+
+Section 4.6 gates every register-file port clock but the tap-bank reads, and
+section 6.8 hangs each gate on its macro's clock buffer. That plan was
+reviewed against the requirements, the changed specification, the RAM
+wrappers, the macro models and the three tree scripts alone. Its figures come
+from small netlists timed in OpenSTA with the kit's Liberty and lumped wire
+loads, so they are estimates. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In ``shift``, ``scan_en`` is 1 by case analysis, and OpenSTA passes no
+       edge through an ICG whose SE is held at 1. The 14 gated macro pins then
+       have no clock in the flow's view of that mode, as the registers behind
+       the 15 register gates already had.
+     - high
+     - None in the flow. Sign-off times gates held open by case analysis.
+     - The ``shift`` mode of the sign-off run (timing, constrained).
+   * - R2
+     - ``fifo_read`` and ``hist_read_enable`` are combinational from the FIFO
+       head and the start decision. Checked at the gate's enable, about one
+       gate delay ahead of the macro pin, they lose 72 ps at SS against the
+       macro's own ``ren_in`` check on a stand-in path.
+     - medium
+     - The gate with the smaller enable setup (R3). A registered superset of
+       each read enable, with the exact enable kept on ``ren_in``, would
+       remove the loss, but it changes the RTL and is not done.
+     - Setup at SS after the tree stage and at sign-off (runs/017).
+   * - R3
+     - The DC gates want 36 to 38 ps more enable setup at SS than the plain
+       ones (``ICGx8DC``: 89.6 ps, ``ICGx5``: 53.4 ps). With ``ICGx8DC`` the
+       history and FIFO read enables kept only 7.7 and 11.7 ps after the
+       tree stage (run G1).
+     - medium
+     - The gates are ``ICGx5``, with about 50 ps of slew into a macro pin at
+       TT.
+     - Setup at SS after the tree (runs/017), clock slew at sign-off.
+   * - R4
+     - The first placement put each gate inside its buffer's footprint.
+     - medium
+     - The gates stand at the macro edge and the buffer beyond them. The
+       detailed placer legalizes both.
+     - ``check_placement`` in the tree stage, sign-off placement.
+   * - R5
+     - A gate that drives two macros, or a macro pin and anything else, was
+       skipped without a message and then balanced as a register gate.
+     - medium
+     - The tree stage stops (FLW-0927, FLW-0928) unless it finds 23 macro
+       clock pins and 14 macro gates, each driving one macro pin.
+     - The tree stage of every run.
+   * - R6
+     - A tap bank's gated write pin clocks about 38 ps (SS) after its free
+       read pin. The balance judges their mean, so the write pin may stand
+       up to 19 ps after the register mean and the write inputs lose about
+       10 ps of hold at FF.
+     - low
+     - Accepted. Hold repair covers the write inputs.
+     - Hold at FF at sign-off.
+   * - R7
+     - Without simulated activity OpenSTA treats a gate as an AND and puts
+       the gated pins' power about 50% high.
+     - low
+     - Power is judged on the workload's gate-level activity only.
+     - The sign-off power check.
+   * - R8
+     - An unknown enable gives an unknown macro clock, which the macro
+       models ignore.
+     - low
+     - None.
+     - The four-state reset check (``scripts/check_reset_x.sh``) and the
+       gated RAM bench (``scripts/check_ram_clock_gate.sh``). Neither asserts
+       a known macro clock after reset, so this stays open.
