@@ -93,6 +93,32 @@ check-ram-clock-gate-case:
 	tail -n 1 $(RAM_GATE_CASES)/shut.log
 	grep -q "^RAM CLOCK GATE FAIL: icarus FAIL read data [1-9].*verilator FAIL read data [1-9]" $(RAM_GATE_CASES)/shut.log
 
+# Footprint of the closure views against those of a release. The variables
+# FOOTPRINT_REF_LEF and FOOTPRINT_REF_DEF name the release's abstract and
+# routed DEF and have no default.
+.PHONY: check-footprint check-footprint-case
+
+FOOTPRINT_LEF = build/views/closure/tieq.lef
+FOOTPRINT_DEF = $(CLOSURE_RESULTS)/6_final.def
+
+check-footprint:
+	@test -n "$(FOOTPRINT_REF_LEF)" -a -n "$(FOOTPRINT_REF_DEF)" || \
+	    { echo "check-footprint: set FOOTPRINT_REF_LEF and FOOTPRINT_REF_DEF to the abstract and routed DEF of the reference release"; exit 1; }
+	python3 scripts/compare_footprint.py --ref-lef $(FOOTPRINT_REF_LEF) --lef $(FOOTPRINT_LEF) \
+	    --ref-def $(FOOTPRINT_REF_DEF) --def $(FOOTPRINT_DEF)
+
+# The comparison must fail on a pin moved by one track and pass on the
+# unchanged abstract.
+check-footprint-case:
+	mkdir -p build/cases
+	! python3 scripts/compare_footprint.py --ref-lef tests/cases/footprint_ref.lef \
+	    --lef tests/cases/footprint_pin_moved.lef > build/cases/footprint_pin_moved.log
+	tail -n 1 build/cases/footprint_pin_moved.log
+	grep -q "^  LEF: pin eq_data\[1\] shapes differ" build/cases/footprint_pin_moved.log
+	python3 scripts/compare_footprint.py --ref-lef tests/cases/footprint_ref.lef \
+	    --lef tests/cases/footprint_ref.lef > build/cases/footprint_ref.log
+	tail -n 1 build/cases/footprint_ref.log
+
 # Sign-off of the closure database and the project's own checks on it, then
 # the kit-update ECO with its sign-off and checks, then the hand-off views of
 # both. Every step runs even when an earlier one fails.
@@ -177,6 +203,7 @@ ci-checks:
 	scripts/check_reset_x.sh
 	! XCHECK_DIR=$(CI_OUT)/xcheck_case scripts/check_reset_x.sh --patch tests/cases/reset_x_ready.patch > $(CI_OUT)/xcheck_case.log
 	$(MAKE) check-ram-clock-gate check-ram-clock-gate-case
+	$(MAKE) check-footprint-case
 
 # ----------------------------------------------------------------------------
 # Kit update, ECO, views and pictures
