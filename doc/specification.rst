@@ -507,8 +507,7 @@ Both clocks enter on the west edge, ``clk`` at mid-height. The tree builder
 builds one register tree for each clock from BUFx12 buffers. Its clock wires
 are estimated with the resistance and capacitance fitted to extraction
 (``flow/layer_rc.tcl``) and routed on M4 and above. The 15 clock gates of
-``clk`` are sinks of that tree, each with a subtree of its own. The builder
-keeps each leaf cluster within 30 um. The macro clock
+``clk`` are sinks of that tree, each with a subtree of its own. The macro clock
 pins, and the 14 gates of the gated macro ports (section 4.6), are taken off
 the clock net before the tree is built, because the builder would otherwise
 give the 12 macros a tree of their own. Each macro then gets one BUFx12 beside
@@ -534,7 +533,7 @@ Macro clock pins    -30 ps to 0 ps (at or ahead of the mean)
 An early group gets BUFx2 delay buffers in front of its input, and a late one
 gives up its delay buffers first. A late group without any is fed from an
 earlier net of the ungated tree within 45 um (60 um for a macro), through a
-BUFx12 placed at that net's driver, so that the tree net takes one small pin
+BUFx4 placed at that net's driver, so that the tree net takes one small pin
 instead of the long wire to the group. Longer taps would drift at the fast
 corner, where the tree is shorter and the wire is not. The clock port's own
 net is never used, because a load there slows the whole tree, and neither is

@@ -16,7 +16,7 @@ set macro_reach       60.0
 set balance_passes    6
 set macro_window      {-30.0 0.0}
 set delay_master      BUFx2_ASAP7_75t_L
-set tap_master        BUFx12_ASAP7_75t_L
+set tap_master        BUFx4_ASAP7_75t_L
 set delay_estimate    15.0
 set tap_estimate      30.0
 set delay_limit       5

@@ -5,11 +5,7 @@
 # ----------------------------------------------------------------------------
 # Tree builder arguments
 # ----------------------------------------------------------------------------
-# Leaf clusters are kept within 30 um: at the builder's own 50 um, two leaves
-# along the south edge were routed over 86 to 141 um of M2 and M3 with up to
-# 115 ps of slew at their sinks (runs/017).
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 30 \
-                         -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)]
 
 # ----------------------------------------------------------------------------
 # Macro clock pins
