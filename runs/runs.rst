@@ -100,6 +100,8 @@ reused.
 * ``015_port_buffer_release.rst``: the port buffer of ``test_mode`` (run
   RR1e), the kit-update ECO K9 on RR1e, and the release run from a clean
   clone with its sign-offs.
+* ``016_power_breakdown.rst``: the power of release 1.0 by kind, unit and
+  macro, and the expected saving of gated macro port clocks.
 * ``placement.png``: placed database of run R5b (R5c's placement), cells
   coloured by unit.
 * ``layout.png``: routed database of run RR1e (``scripts/layout_picture.tcl``, with
