@@ -174,12 +174,16 @@ report_state "routed, extracted"
 set leaf_limit [expr {[info exists ::env(CLOCK_LEAF_SLEW_PS)] ? $::env(CLOCK_LEAF_SLEW_PS) : 55.0}]
 
 
+# The database's net names: the nets of a gate's subtree carry an escaped
+# hierarchy divider (clknet_3_0_0_u_update_engine\/samples_clk), which the
+# timer prints without the escape, so a lookup by the timer's name missed
+# them and left a 113 ps leaf unsplit (run G4, runs/017).
 proc clock_leaves {} {
     set leaves [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
-        dict set leaves [get_full_name $net] 1
+        dict set leaves [[sta::sta_to_db_net $net] getName] 1
     }
     return [dict keys $leaves]
 }
