@@ -16,7 +16,7 @@ setup and hold at SS from the func SDC with 5% derates (10% on the macros), on
 placement parasitics and ideal clocks. Slack at the clock tree and global route
 is the flow's own after each repair, with both corners loaded. Overflow of the
 P runs is the global placer's estimate. R4's detailed-route slack is the flow's
-final report (R5c's the closure stage's reading of the flow's extraction, and RR1d's, RR1e's and K6's the
+final report (R5c's and G4's the closure stage's reading of the flow's extraction, and RR1d's, RR1e's and K6's the
 ECO script's), and its sign-off row is ``signoff run`` at SS (setup) and FF
 (hold) with 5% derates on extracted parasitics; its DRC column counts the
 router's markers and the deck's violations outside the stock rules. Hold
@@ -61,6 +61,12 @@ K8   ECO sign-off    +11.2     0         +12.0      n/a          0    5,698     
 RR1e detailed route  +18.0     0         +8.5       0 (global)   0    n/a            0          n/a        30.2%
 RR1e sign-off        +18.0     0         +10.3      n/a          0    5,699          n/a        51.8       30.2%
 K9   ECO sign-off    +13.8     0         +11.2      n/a          0    5,699          0          56.0       30.3%
+G1   clock tree      +7.7      0         +14.2      n/a          n/a  n/a            1,837      27.4       n/a
+G3   clock tree      stopped   n/a       n/a        n/a          n/a  n/a            n/a        44.1       n/a
+G4   clock tree      +8.6      0         +14.2      n/a          n/a  n/a            1,895      27.4       n/a
+G4   global route    +20.1     0         +15.0      0            n/a  n/a            +42        n/a        n/a
+G4   detailed route  +16.9     0         +10.7      0 (global)   0    n/a            n/a        63.3       n/a
+G4   sign-off        +13.9     0         +5.0       n/a          0    5,745          n/a        43.3       5.6%
 ==== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
 
 "n/a" marks a figure that was not recorded before the run's working folder was
@@ -102,6 +108,9 @@ reused.
   clone with its sign-offs.
 * ``016_power_breakdown.rst``: the power of release 1.0 by kind, unit and
   macro, and the expected saving of gated macro port clocks.
+* ``017_gated_macro_clocks.rst``: gated macro port clocks, tree runs G1 to
+  G4, leakage recovery, the skew and hold-buffer analysis of release 1.0,
+  and the sign-off of G4.
 * ``placement.png``: placed database of run R5b (R5c's placement), cells
   coloured by unit.
 * ``layout.png``: routed database of run RR1e (``scripts/layout_picture.tcl``, with

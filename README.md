@@ -21,20 +21,28 @@ review findings with the tests that cover them are in
 
 ## Status
 
-The frozen design is signed off. The release run on a clean clone (record
-[runs/015](runs/015_port_buffer_release.rst)), `make final CORES=12` and
-then `make signoff CORES=12`, rebuilt it from synthesis to GDS, ran the
-closure stages, the kit-update ECO and the views, and gave `SIGNOFF PASS
-tieq` for `signoff/tieq.toml`; every own check passed on it
-(`make final-checks`). Its closure database is identical, byte
-for byte, to the one of run RR1e in the working build, and its sign-off
-figures equal RR1e's. The flow, constraints and checks of that run are those
-of commit da4b32f: the clone was made at commit 79564e7 for the stages up to
-routing (`make final CORES=12`), brought to commit c96eb9d before
-`make signoff` started, and to da4b32f before its first sign-off step; the
-commits between changed only `flow/route_repair.tcl` (before the closure
-stage ran), `signoff/pending` and documents, and the stage stamps showed no
-input of a flow stage up to routing changed.
+Release 1.0 is signed off (section Release 1.0 below); commit b64b4df
+rebuilds it with one `make signoff`. Release 1.1, which lowers the block's
+power at the same footprint, function and limits, is in progress and not
+signed off.
+
+Release 1.1 gates each register-file port clock by its port's enable
+(specification 4.6), moves SLVT cells with slack to LVT after routing, and
+changes the clock tree stage ([runs/017](runs/017_gated_macro_clocks.rst)).
+Its run G4 (the tree stages and closure of the current flow on the placement
+of commit 86aa46d, whose stages up to placement have the same inputs) drew
+103.4 mW at TT on the workload against 137.6 mW in release 1.0, under the
+goal of 127 mW in `signoff/tieq.toml` and `signoff/tieq_eco.toml`. Its
+sign-off failed only on clock slew (113.5 ps at TT on one gated leaf, which
+route repair had missed by looking it up under the wrong net name; fixed
+since, not yet run again) and on the record of release 1.0's power, and
+both stand in [signoff/pending](signoff/pending). The kit-update ECO, the
+views, the footprint comparison and the release run of 1.1 are still to
+run. The aims of 1.1 missed on G4 are 600 hold buffers (1,980), 40 ps of
+register skew at SS (43.3 ps), the setup margin of release 1.0 (+13.9 ps
+against +18.0 ps at SS) and 10 ps of hold at FF (+5.0 ps in shift mode).
+
+The figures of release 1.0 follow.
 
 The closure stage `flow/route_repair.tcl` fixed the last miss at its cause:
 the input port `test_mode` drove three gates 164 um away with no buffer,
@@ -42,10 +50,11 @@ because the flow's port buffering skips inputs under case analysis (519 ps
 against 320 ps in run RR1d). The stage now gives such a port a buffer at
 its pin and repeaters along the line to its loads.
 
-The RTL changed once after the freeze of commit e5ac1c9: the error mapper
-keeps four copies of the rotated error (commit 8c9ae2a), because the
-sign-off report of R4 put its worst path on that register's 55 loads. The
-outline is the one fixed at RTL freeze.
+In release 1.0 the RTL changed once after the freeze of commit e5ac1c9: the
+error mapper keeps four copies of the rotated error (commit 8c9ae2a),
+because the sign-off report of R4 put its worst path on that register's 55
+loads. Release 1.1 changes the RAM wrappers (commit 86aa46d). The outline is
+the one fixed at RTL freeze.
 
 The kit update is applied by ECO. `make kit` builds the updated kit from the
 installed files (33 banned cells marked `dont_use`, +10% wire capacitance on
@@ -65,10 +74,32 @@ clocks, slew, DRC, LVS, IR drop and power; `make eco-checks` passed (0 banned
 instances, SLVT 30.28%, scan shift, clock-tree report, floorplan targets,
 four-state reset). Its ECO database is identical to that of run K9.
 
-Two aims of the frozen design are missed and stand recorded: setup margin
-at SS is +18.0 ps against the aim of 25 ps, and 30.24% of the cells are SLVT
-against the target of 29% (the limit of 32% is met; `slvt_share` in
-[signoff/pending](signoff/pending)).
+Two aims of release 1.0 were missed: setup margin at SS is +18.0 ps against
+the aim of 25 ps, and 30.24% of the cells are SLVT against the target of 29%
+(the limit of 32% is met).
+
+## Release 1.1 (in progress)
+
+The table below compares release 1.0's sign-off with that of run G4, the
+candidate for 1.1, from `signoff run signoff/tieq.toml` on each closure
+database and `scripts/power_breakdown.py` (record
+[runs/017](runs/017_gated_macro_clocks.rst)).
+
+| Figure | Release 1.0 (RR1e) | Run G4 |
+|---|---|---|
+| Power at TT, workload | 137.6 mW | 103.4 mW (goal at most 127.0) |
+| Macro clock pins | 65.7 mW | 32.6 mW |
+| Macros in all | 115.4 mW | 82.3 mW |
+| Combinational, sequential, clock | 13.9, 4.8, 3.5 mW | 12.9, 4.8, 3.4 mW |
+| Leakage | 1.69 mW | 1.59 mW |
+| SLVT share | 30.24% | 5.57% (aim at most 25%) |
+| Hold buffers | 1,635 | 1,980 (aim at most 600) |
+| Register skew at SS, extracted | 51.8 ps | 43.3 ps (aim at most 40) |
+| Setup at SS | +18.0 ps | +13.9 ps (aim +18.0) |
+| Hold, worst mode at FF | +10.3 ps | +5.0 ps (aim +10) |
+| Clock slew at TT | 49.0 ps | 113.5 ps (miss, fix not yet run) |
+| Cells, cell area | 43,648, 5,699 um2 | 43,952, 5,745 um2 |
+| Kit-update ECO | SIGNOFF PASS | not yet run |
 
 ## Release 1.0
 
@@ -149,13 +180,16 @@ judge them. The commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `make ci` | bench, mutants and coverage, kit-update checks, flow through global placement, early sign-off, floorplan, scan shift, SLVT and reset checks with their failing cases |
+| `make ci` | bench, mutants and coverage, kit-update checks, flow through global placement, early sign-off, floorplan, scan shift, SLVT, reset and gated RAM checks with their failing cases, and the footprint comparison's failing case |
 | `make synth`, `make floorplan`, `make place`, `make route`, `make final` | flow stages, each saving its database under `build/flow`; a stage whose inputs changed in content runs again with every later one |
 | `make closure` | the frozen design, in the flow variant `closure`: Vt swap on the routed database (`flow/vt_swap.tcl`), then slew repair and clock-leaf split with incremental routing (`flow/route_repair.tcl`) |
 | `make kit` | the updated kit under `build/kit` from the installed ASAP7 files, checked against them |
 | `make eco` | the kit-update ECO on a copy of the frozen database (`eco/`), in the flow variant `eco` |
 | `make views VIEW_VARIANT=closure` or `eco` | hand-off views under `build/views`: GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode |
-| `make final-checks`, `make eco-checks` | the project's own checks on the frozen or the ECO database: floorplan targets, scan shift, SLVT share, clock skew and insertion delay, four-state reset, and banned cells on the ECO |
+| `make final-checks`, `make eco-checks` | the project's own checks on the frozen or the ECO database: floorplan targets, scan shift, SLVT share, clock skew and insertion delay, four-state reset, the gated RAM wrapper bench, and banned cells on the ECO |
+| `make check-ram-clock-gate` | the gated RAM wrapper bench (`tests/benches/ram_clock_gate_tb.sv`) in Icarus and Verilator; `check-ram-clock-gate-case` must fail on a gate held open or shut |
+| `make check-footprint FOOTPRINT_REF_LEF=... FOOTPRINT_REF_DEF=...` | outline, pins and their order, supply pins and macro places of the closure views against another release's abstract and routed DEF (`scripts/compare_footprint.py`) |
+| `python3 scripts/power_breakdown.py build/signoff/tieq` | the sign-off power by kind, unit and macro, checked against the report's totals |
 | `make early` | `signoff run --early` on the placed database |
 | `make placement-picture` | `runs/placement.png` style picture of a placed database, cells coloured by unit |
 | `make signoff` | rebuilds from synthesis to GDS, the closure and the ECO, runs `signoff run` on `signoff/tieq.toml` and `signoff/tieq_eco.toml` with the own checks of each, and writes the views of both; `CORES=` sets the flow's threads (8 by default; the release run used 12, and its databases equal those built on 8); about four hours on 12 threads |
@@ -165,6 +199,9 @@ files. Checks of the project's own cover only what `signoff` does not measure:
 `scripts/check_floorplan.tcl`, `scripts/check_scan_shift.sh`,
 `scripts/check_vt_share.py`, `scripts/report_clock_tree.tcl`,
 `scripts/report_placed_timing.tcl`, `scripts/check_kit_update.py`,
-`scripts/check_banned_cells.py`, the view checks `scripts/check_views_*.tcl`
-and the four-state reset simulation `tests/benches/tieq_reset_x_tb.v`
-(`scripts/check_reset_x.sh`).
+`scripts/check_banned_cells.py`, the view checks `scripts/check_views_*.tcl`,
+the four-state reset simulation `tests/benches/tieq_reset_x_tb.v`
+(`scripts/check_reset_x.sh`), the gated RAM wrapper bench
+(`scripts/check_ram_clock_gate.sh`), the footprint comparison
+(`scripts/compare_footprint.py`) and the power breakdown
+(`scripts/power_breakdown.py`).
