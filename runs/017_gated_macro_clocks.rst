@@ -203,9 +203,7 @@ hierarchy divider in a gated subtree's net names, so the lookup failed and
 the leaf was passed over without a message. The leaf split of release 1.0
 happened to need no such net. ``flow/route_repair.tcl`` now takes the
 database's names (``sta::sta_to_db_net``), and on G4's closure database that
-finds all 331 clock leaf nets. A closure run with the fix was started on G4
-and had not finished when this record was written, so the miss stands in
-``signoff/pending``.
+finds all 331 clock leaf nets.
 
 Every other check passed, among them equivalence, the bench and gate-level
 runs, mutants, coverage, crossings, timing in both modes, electrical, DRC,
@@ -214,6 +212,31 @@ targets, scan shift (32 chains, 3,623 flops), SLVT 5.57%, clock-tree report
 (register skew 43.3 ps at SS on the extraction), four-state reset and the
 gated RAM bench. The kit-update ECO was stopped in its first step to free
 the cores, so it has no result on G4.
+
+The closure ran again on G4 with the fix (run G4b, ``make closure
+CORES=14``). Route repair now split seven leaves, five of them in the gated
+subtrees of ``u_products_gate`` and ``u_samples_gate``:
+
+.. code-block:: text
+
+   [INFO FLW-0993] Clock leaf clknet_3_0_0_u_update_engine\/samples_clk: 120.1 ps over 11 sinks; 10 sinks to clkbuf_3_0_0_u_update_engine\/samples_clk_split at (90.73, 5.00) um.
+   [INFO FLW-0994] 7 clock leaves split.
+   [INFO FLW-0995] 0 start cells removed or moved; 175 nets to route again.
+   [INFO FLW-0997] detailed route 2646 s
+
+Its sign-off passed clocks (16 of 16 items) but missed hold on two scan
+links, because the split moves the clock of the flops it takes and no hold
+repair follows it:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 582 s
+   FAIL  slack        32 of 36 items passed, 251 s
+           fail hold/func/FF: -0.010733 ns (at least 0), u_update_engine/samples[22]$_DFF_P_/QN to u_update_engine/oldest_word[27]$_DFF_P_/SI; 2 of 7863 endpoints miss, by 0.01747 ns in all
+
+Hold repair after the leaf split, on the split leaves' fan-in and fan-out
+registers, is the next change of the route-repair stage. The figures below
+are those of G4's first closure, whose sign-off ran to the end.
 
 The figures against release 1.0 are given below. Power comes from
 ``scripts/power_breakdown.py`` on each sign-off run.
@@ -254,8 +277,9 @@ skew fell by 8.5 ps.
 7 Not done
 ==========
 
-- The closure run with the leaf fix, the kit-update ECO, the views and the
-  release run of 1.1 from a clean checkout.
+- Hold repair after the route-repair stage's leaf split (G4b's two scan
+  links), the kit-update ECO, the views and the release run of 1.1 from a
+  clean checkout.
 - The footprint comparison of 1.1's abstract with 1.0's, which needs 1.1's
   views. ``scripts/compare_footprint.py`` passed on release 1.0's views
   against themselves and against the working build's.

@@ -34,9 +34,11 @@ of commit 86aa46d, whose stages up to placement have the same inputs) drew
 103.4 mW at TT on the workload against 137.6 mW in release 1.0, under the
 goal of 127 mW in `signoff/tieq.toml` and `signoff/tieq_eco.toml`. Its
 sign-off failed only on clock slew (113.5 ps at TT on one gated leaf, which
-route repair had missed by looking it up under the wrong net name; fixed
-since, not yet run again) and on the record of release 1.0's power, and
-both stand in [signoff/pending](signoff/pending). The kit-update ECO, the
+route repair had missed by looking it up under the wrong net name) and on
+the record of release 1.0's power. With the lookup fixed, the closure ran
+again (G4b) and passed clocks, but missed hold by 10.7 ps at FF on two scan
+links, since no hold repair follows the leaf split. That miss and the power
+record stand in [signoff/pending](signoff/pending). The kit-update ECO, the
 views, the footprint comparison and the release run of 1.1 are still to
 run. The aims of 1.1 missed on G4 are 600 hold buffers (1,980), 40 ps of
 register skew at SS (43.3 ps), the setup margin of release 1.0 (+13.9 ps
@@ -97,7 +99,7 @@ database and `scripts/power_breakdown.py` (record
 | Register skew at SS, extracted | 51.8 ps | 43.3 ps (aim at most 40) |
 | Setup at SS | +18.0 ps | +13.9 ps (aim +18.0) |
 | Hold, worst mode at FF | +10.3 ps | +5.0 ps (aim +10) |
-| Clock slew at TT | 49.0 ps | 113.5 ps (miss, fix not yet run) |
+| Clock slew at TT | 49.0 ps | 113.5 ps (miss; passes in G4b, which misses hold on two scan links) |
 | Cells, cell area | 43,648, 5,699 um2 | 43,952, 5,745 um2 |
 | Kit-update ECO | SIGNOFF PASS | not yet run |
 
