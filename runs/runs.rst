@@ -113,5 +113,7 @@ reused.
   and the sign-off of G4.
 * ``placement.png``: placed database of run R5b (R5c's placement), cells
   coloured by unit.
+* ``layout_g4b.png``: routed closure database of run G4b
+  (``scripts/layout_picture.tcl``, with ``QT_QPA_PLATFORM=offscreen``).
 * ``layout.png``: routed database of run RR1e (``scripts/layout_picture.tcl``, with
   ``QT_QPA_PLATFORM=offscreen``).
