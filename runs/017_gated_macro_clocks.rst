@@ -234,37 +234,45 @@ repair follows it:
    FAIL  slack        32 of 36 items passed, 251 s
            fail hold/func/FF: -0.010733 ns (at least 0), u_update_engine/samples[22]$_DFF_P_/QN to u_update_engine/oldest_word[27]$_DFF_P_/SI; 2 of 7863 endpoints miss, by 0.01747 ns in all
 
-Hold repair after the leaf split, on the split leaves' fan-in and fan-out
-registers, is the next change of the route-repair stage. The figures below
-are those of G4's first closure, whose sign-off ran to the end.
+Every other check of G4b's sign-off passed but the record, whose hold
+figure and power differ from release 1.0's:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tieq (not signed off): 26 passed; failed: slack, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+G4b reads setup +20.1 ps at SS, clock slew 45.3 ps at TT, sign-off clock
+skew 41.4 ps, port skew 25.3 ps, power 103.4 mW and 5.57% SLVT. Hold repair
+after the leaf split, on the split leaves' registers, is the next change of
+the route-repair stage. The table below gives G4's first closure and G4b.
 
 The figures against release 1.0 are given below. Power comes from
 ``scripts/power_breakdown.py`` on each sign-off run.
 
-=============================  ==================  ==================
-Figure (sign-off)              Release 1.0 (RR1e)  G4 closure
-=============================  ==================  ==================
-Power at TT, workload (mW)     137.6               103.4
-Macro clock pins (mW)          65.7                32.6
-Macros in all (mW)             115.4               82.3
-Combinational (mW)             13.9                12.9
-Sequential (mW)                4.8                 4.8
-Clock network (mW)             3.5                 3.4
-Leakage (mW)                   1.69                1.59
-SLVT leakage (mW)              0.131               0.027
-SLVT share                     30.24%              5.57%
-Hold buffers                   1,635               1,980
-Register skew, SS (ps)         51.8                43.3
-Clock skew, sign-off (ps)      53.1                40.1
-Port skew, clk (ps)            32.9                24.7
-Clock slew, TT (ps)            49.0                113.5 (miss)
-Setup at SS (ps)               +18.0               +13.9
-Hold, worst mode (ps)          +10.3               +5.0 (shift, FF)
-Hold at FF, func (ps)          n/a                 +12.6
-IR drop, worst rail            2.32%               1.64%
-Cells placed                   43,648              43,952
-Cell area (um2)                5,699               5,745
-=============================  ==================  ==================
+=============================  ==================  ==================  ==================
+Figure (sign-off)              Release 1.0 (RR1e)  G4 closure          G4b closure
+=============================  ==================  ==================  ==================
+Power at TT, workload (mW)     137.6               103.4               103.4
+Macro clock pins (mW)          65.7                32.6                n/a
+Macros in all (mW)             115.4               82.3                82.3
+Combinational (mW)             13.9                12.9                12.9
+Sequential (mW)                4.8                 4.8                 4.8
+Clock network (mW)             3.5                 3.4                 3.4
+Leakage (mW)                   1.69                1.59                1.59
+SLVT leakage (mW)              0.131               0.027               n/a
+SLVT share                     30.24%              5.57%               5.57%
+Hold buffers                   1,635               1,980               n/a
+Register skew, SS (ps)         51.8                43.3                n/a
+Clock skew, sign-off (ps)      53.1                40.1                41.4
+Port skew, clk (ps)            32.9                24.7                25.3
+Clock slew, TT (ps)            49.0                113.5 (miss)        45.3
+Setup at SS (ps)               +18.0               +13.9               +20.1
+Hold, worst mode (ps)          +10.3               +5.0 (shift, FF)    -10.7 (2 endpoints)
+Hold at FF, func (ps)          n/a                 +12.6               -10.7
+IR drop, worst rail            2.32%               1.64%               1.64%
+Cells placed                   43,648              43,952              43,957
+Cell area (um2)                5,699               5,745               5,746
+=============================  ==================  ==================  ==================
 
 The power goal of 127 mW is met with 23.6 mW to spare, and the gated pins
 saved 33.1 mW, as expected. The aims are missed as follows: 1,980 hold

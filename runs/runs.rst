@@ -67,6 +67,7 @@ G4   clock tree      +8.6      0         +14.2      n/a          n/a  n/a       
 G4   global route    +20.1     0         +15.0      0            n/a  n/a            +42        n/a        n/a
 G4   detailed route  +16.9     0         +10.7      0 (global)   0    n/a            n/a        63.3       n/a
 G4   sign-off        +13.9     0         +5.0       n/a          0    5,745          n/a        43.3       5.6%
+G4b  sign-off        +20.1     0         -10.7      n/a          0    5,746          n/a        n/a        5.6%
 ==== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
 
 "n/a" marks a figure that was not recorded before the run's working folder was

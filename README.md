@@ -87,7 +87,7 @@ candidate for 1.1, from `signoff run signoff/tieq.toml` on each closure
 database and `scripts/power_breakdown.py` (record
 [runs/017](runs/017_gated_macro_clocks.rst)).
 
-| Figure | Release 1.0 (RR1e) | Run G4 |
+| Figure | Release 1.0 (RR1e) | Run G4 (G4b where given) |
 |---|---|---|
 | Power at TT, workload | 137.6 mW | 103.4 mW (goal at most 127.0) |
 | Macro clock pins | 65.7 mW | 32.6 mW |
@@ -97,9 +97,9 @@ database and `scripts/power_breakdown.py` (record
 | SLVT share | 30.24% | 5.57% (aim at most 25%) |
 | Hold buffers | 1,635 | 1,980 (aim at most 600) |
 | Register skew at SS, extracted | 51.8 ps | 43.3 ps (aim at most 40) |
-| Setup at SS | +18.0 ps | +13.9 ps (aim +18.0) |
-| Hold, worst mode at FF | +10.3 ps | +5.0 ps (aim +10) |
-| Clock slew at TT | 49.0 ps | 113.5 ps (miss; passes in G4b, which misses hold on two scan links) |
+| Setup at SS | +18.0 ps | +13.9 ps (G4b +20.1 ps; aim +18.0) |
+| Hold, worst mode at FF | +10.3 ps | +5.0 ps (G4b -10.7 ps on two scan links; aim +10) |
+| Clock slew at TT | 49.0 ps | 113.5 ps (miss; G4b 45.3 ps) |
 | Cells, cell area | 43,648, 5,699 um2 | 43,952, 5,745 um2 |
 | Kit-update ECO | SIGNOFF PASS | not yet run |
 
