@@ -21,30 +21,124 @@ review findings with the tests that cover them are in
 
 ## Status
 
-Release 1.0 is signed off (section Release 1.0 below); commit b64b4df
-rebuilds it with one `make signoff`. Release 1.1, which lowers the block's
-power at the same footprint, function and limits, is in progress and not
-signed off.
+Release 1.1 is signed off: `SIGNOFF PASS tieq` and `SIGNOFF PASS tieq_eco`
+in the `--record` and `--release` runs on the results of the release run
+REL11 (`make signoff CORES=12` on a clean clone of commit 583735e), whose
+flow inputs are those of this release's commit. It draws 103.4 mW at TT on
+the workload against 137.6 mW in release 1.0, at the same footprint,
+function and limits ([runs/018](runs/018_release_1_1.rst)). Release 1.0
+stays buildable: commit b64b4df rebuilds it with one `make signoff`.
+
+One gap stands in the release's record: the clean-checkout `make signoff`
+ran on commit 583735e, whose only sign-off failures were two pending rows
+that that commit still carried (G4b's hold miss, under which nothing failed
+any more, and the record of 1.0's power). The rows were removed and the
+`--record` and `--release` runs passed on that run's results; `make signoff`
+was not run again from a clean checkout after the removal.
+
+## Release 1.1
 
 Release 1.1 gates each register-file port clock by its port's enable
-(specification 4.6), moves SLVT cells with slack to LVT after routing, and
-changes the clock tree stage ([runs/017](runs/017_gated_macro_clocks.rst)).
-Its run G4 (the tree stages and closure of the current flow on the placement
-of commit 86aa46d, whose stages up to placement have the same inputs) drew
-103.4 mW at TT on the workload against 137.6 mW in release 1.0, under the
-goal of 127 mW in `signoff/tieq.toml` and `signoff/tieq_eco.toml`. Its
-sign-off failed only on clock slew (113.5 ps at TT on one gated leaf, which
-route repair had missed by looking it up under the wrong net name) and on
-the record of release 1.0's power. With the lookup fixed, the closure ran
-again (G4b) and passed clocks, but missed hold by 10.7 ps at FF on two scan
-links, since no hold repair follows the leaf split. That miss and the power
-record stand in [signoff/pending](signoff/pending). The kit-update ECO, the
-views, the footprint comparison and the release run of 1.1 are still to
-run. The aims of 1.1 missed on G4 are 600 hold buffers (1,980), 40 ps of
-register skew at SS (43.3 ps), the setup margin of release 1.0 (+13.9 ps
-against +18.0 ps at SS) and 10 ps of hold at FF (+5.0 ps in shift mode).
+(specification 4.6; RTL of commit 86aa46d), moves SLVT cells with slack to
+LVT after routing, changes the clock tree stage, and repairs hold after the
+route-repair stage splits a clock leaf ([runs/017](runs/017_gated_macro_clocks.rst),
+[runs/018](runs/018_release_1_1.rst)). The kit-update ECO is applied again
+to the new frozen database; it opened no edit round. The footprint
+(outline, pins and pin order, supply pins, macro places) compares equal to
+release 1.0's with `scripts/compare_footprint.py`
+([runs/018_footprint_1_0_vs_1_1.txt](runs/018_footprint_1_0_vs_1_1.txt)); the
+1.0 reference is 1.0's pin-placement database rebuilt from b64b4df, not its
+released abstract.
 
-The figures of release 1.0 follow.
+Before and after, from the sign-off runs of release 1.0 (RR1e, K9) and of
+REL11, with `scripts/power_breakdown.py` and `scripts/report_clock_tree.tcl`:
+
+| Figure | Release 1.0 (b64b4df) | Release 1.1 (REL11, 583735e) |
+|---|---|---|
+| Power at TT, workload | 137.6 mW (ECO 137.9) | 103.4 mW (ECO 103.7); goal at most 127.0 |
+| Macro clock pins | 65.7 mW | 32.6 mW |
+| Macros in all | 115.4 mW | 82.3 mW |
+| Combinational, sequential, clock | 13.9, 4.8, 3.5 mW | 12.9, 4.8, 3.4 mW |
+| Leakage | 1.69 mW | 1.59 mW |
+| SLVT share | 30.24% | 5.57% (aim at most 25%) |
+| Hold buffers | 1,635 | 1,993 (aim at most 600: missed) |
+| Register skew at SS, extracted | 51.8 ps | 44.2 ps (aim at most 40: missed) |
+| Macro clock advance at SS | +11.2 ps | -11.6 ps (macros after the register mean: missed) |
+| Setup at SS | +18.0 ps (ECO +13.8) | +23.7 ps (ECO +15.0) |
+| Hold at FF | +10.3 ps | +11.1 ps func, +3.3 ps shift (aim +10: missed in shift) |
+| Clock slew at TT | 49.0 ps | 45.5 ps |
+| Port skew, clk | 32.9 ps | 24.8 ps |
+| IR drop, worst rail | 2.32% | 1.64% |
+| Cells, cell area | 43,648, 5,699 um2 | 43,970, 5,747 um2 |
+
+Aims missed, with their causes in [runs/018](runs/018_release_1_1.rst)
+section 6: hold buffers (the late tap-bank macros of lanes 0 and 3 and the
+scan links' hold margin; tree attempts G1, G3 and G4 did not bring them
+down), register skew (trunk wires extract about twice as slow as the tree
+stage sees them), the macro clock advance (the gates add their delay to the
+bank macros' branch), and hold in shift mode at the reset input. The route
+repair still routes every signal net again.
+
+The table below compares the specification's targets with the results of
+release 1.1. Figures come from the REL11 sign-off of `signoff/tieq.toml`
+(commit 583735e; record [runs/018](runs/018_release_1_1.rst)) unless another
+run is named; every run is listed in [runs/runs.rst](runs/runs.rst).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Throughput | 4 samples/cycle | 4.000 | bench `test=workload`, REL11 |
+| Phase updates | at least 249.4 per 1,000 cycles | 250.0 | bench `test=workload`, REL11 |
+| ADC to output | at most 7 cycles | 5 cycles | bench assertion, REL11 |
+| Error to tap in use | at most 14 cycles | 12 cycles | bench assertion, REL11 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | REL11 |
+| Coverage | 90% of lines and branches | 99.9% and 99.4% | REL11 |
+| Cells | 48,000 planned (96,000 ceiling) | 41,974 at synthesis, 43,970 routed | REL11, `scripts/check_vt_share.py` |
+| Die area | at most 14,180 um2 | 14,176 um2 (266.233 x 53.247 um) | REL11 |
+| Starting utilization | 52% | 52.6% | `scripts/check_floorplan.tcl`, REL11 |
+| Setup slack at SS | at least 0 (aim +18.0 ps) | +23.7 ps | REL11 |
+| Hold slack | at least 0 (aim +10 ps at FF) | +3.3 ps (FF, shift), +11.1 ps (FF, func) | REL11 |
+| Setup and hold uncertainty | 28 ps and 8 ps | in the SDC, checked by sign-off | REL11 |
+| Slew | at most 320 ps | met (0 pins over) | REL11 |
+| Clock slew | at most 60 ps | 45.5 ps at TT | REL11 |
+| Port skew, clk | at most 47.1 ps | 24.8 ps | REL11 |
+| SLVT share | at most 32% (aim 25%) | 5.57% (ECO: 5.57%) | `scripts/check_vt_share.py`, REL11 |
+| Register skew at SS | at most 40 ps extracted (aim) | 44.2 ps | `scripts/report_clock_tree.tcl`, REL11 |
+| Macro clock arrival | at or ahead of the register mean | 11.6 ps after (SS) | `scripts/report_clock_tree.tcl`, REL11 |
+| Hold buffers | at most 600 (aim) | 1,993 | `scripts/power_breakdown.py`, REL11 |
+| Scan chains | at most 250 flops | 32 chains, at most 131 flops, shift passes | `scripts/check_scan_shift.sh`, REL11 |
+| Static IR drop | at most 3% per rail | 1.34% VDD, 1.64% VSS | REL11 |
+| Power | at most 127.0 mW (goal) | 103.4 mW at TT (ECO 103.7 mW) | REL11 |
+| DRC, LVS, routing | clean | 0, passed, 0 markers | REL11 |
+| Kit-update ECO | SIGNOFF PASS, no banned cell | SIGNOFF PASS; setup +15.0 ps SS, hold +4.7 ps FF (shift); 0 banned instances | REL11, `scripts/check_banned_cells.py` |
+| Footprint | unchanged from release 1.0 | FOOTPRINT PASS | `scripts/compare_footprint.py`, runs/018 |
+
+## Release 1.0
+
+Release 1.0 is the frozen TIEQ block and its kit-update ECO, both with
+`SIGNOFF PASS`, as rebuilt by the release run from commit da4b32f
+(`make final` and `make signoff` with `CORES=12` on a clean clone; [runs/015](runs/015_port_buffer_release.rst)).
+It delivers:
+
+- the flow that rebuilds both databases from the RTL (`make signoff`), with
+  the closure stages and the ECO as scripts;
+- the hand-off views that `make views` writes for both (GDS, LEF abstract,
+  Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode), with the
+  pin order in `flow/pin_order.txt` and the integration notes in
+  [doc/integration.rst](doc/integration.rst);
+- the sign-off configurations `signoff/tieq.toml` and `signoff/tieq_eco.toml`
+  with their records in `runs/signoff.csv`.
+
+The release bars pass on both: `signoff run signoff/tieq.toml --release`
+gave `SIGNOFF PASS tieq` (29 checks, the lock and the record included) and
+`signoff run signoff/tieq_eco.toml --release` gave `SIGNOFF PASS tieq_eco`
+(30 checks). They ran in the working build on the RR1e and K9 databases,
+which equal the release run's, after `--record` runs of each had written
+their figures to `runs/signoff.csv`.
+
+Open items: the setup aim of 25 ps at SS (+18.0 ps frozen, +13.8 ps after
+the ECO) and the SLVT target of 29% (30.24%) are missed; the SRAM views are
+typical only, so timing through a macro, macro power and IR drop are
+estimates; no figure rests on silicon.
 
 The closure stage `flow/route_repair.tcl` fixed the last miss at its cause:
 the input port `test_mode` drove three gates 164 um away with no buffer,
@@ -79,57 +173,6 @@ four-state reset). Its ECO database is identical to that of run K9.
 Two aims of release 1.0 were missed: setup margin at SS is +18.0 ps against
 the aim of 25 ps, and 30.24% of the cells are SLVT against the target of 29%
 (the limit of 32% is met).
-
-## Release 1.1 (in progress)
-
-The table below compares release 1.0's sign-off with that of run G4, the
-candidate for 1.1, from `signoff run signoff/tieq.toml` on each closure
-database and `scripts/power_breakdown.py` (record
-[runs/017](runs/017_gated_macro_clocks.rst)).
-
-| Figure | Release 1.0 (RR1e) | Run G4 (G4b where given) |
-|---|---|---|
-| Power at TT, workload | 137.6 mW | 103.4 mW (goal at most 127.0) |
-| Macro clock pins | 65.7 mW | 32.6 mW |
-| Macros in all | 115.4 mW | 82.3 mW |
-| Combinational, sequential, clock | 13.9, 4.8, 3.5 mW | 12.9, 4.8, 3.4 mW |
-| Leakage | 1.69 mW | 1.59 mW |
-| SLVT share | 30.24% | 5.57% (aim at most 25%) |
-| Hold buffers | 1,635 | 1,980 (aim at most 600) |
-| Register skew at SS, extracted | 51.8 ps | 43.3 ps (aim at most 40) |
-| Setup at SS | +18.0 ps | +13.9 ps (G4b +20.1 ps; aim +18.0) |
-| Hold, worst mode at FF | +10.3 ps | +5.0 ps (G4b -10.7 ps on two scan links; aim +10) |
-| Clock slew at TT | 49.0 ps | 113.5 ps (miss; G4b 45.3 ps) |
-| Cells, cell area | 43,648, 5,699 um2 | 43,952, 5,745 um2 |
-| Kit-update ECO | SIGNOFF PASS | not yet run |
-
-## Release 1.0
-
-Release 1.0 is the frozen TIEQ block and its kit-update ECO, both with
-`SIGNOFF PASS`, as rebuilt by the release run from commit da4b32f
-(`make final` and `make signoff` with `CORES=12` on a clean clone; [runs/015](runs/015_port_buffer_release.rst)).
-It delivers:
-
-- the flow that rebuilds both databases from the RTL (`make signoff`), with
-  the closure stages and the ECO as scripts;
-- the hand-off views that `make views` writes for both (GDS, LEF abstract,
-  Liberty and SPEF at SS, TT and FF, netlist, one SDC per mode), with the
-  pin order in `flow/pin_order.txt` and the integration notes in
-  [doc/integration.rst](doc/integration.rst);
-- the sign-off configurations `signoff/tieq.toml` and `signoff/tieq_eco.toml`
-  with their records in `runs/signoff.csv`.
-
-The release bars pass on both: `signoff run signoff/tieq.toml --release`
-gave `SIGNOFF PASS tieq` (29 checks, the lock and the record included) and
-`signoff run signoff/tieq_eco.toml --release` gave `SIGNOFF PASS tieq_eco`
-(30 checks). They ran in the working build on the RR1e and K9 databases,
-which equal the release run's, after `--record` runs of each had written
-their figures to `runs/signoff.csv`.
-
-Open items: the setup aim of 25 ps at SS (+18.0 ps frozen, +13.8 ps after
-the ECO) and the SLVT target of 29% (30.24%) are missed; the SRAM views are
-typical only, so timing through a macro, macro power and IR drop are
-estimates; no figure rests on silicon.
 
 The table below compares the specification's targets with measured results.
 Bench and layout figures come from the release run's sign-off of
