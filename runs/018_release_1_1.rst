@@ -133,8 +133,15 @@ hold buffers 0.195 mW (1,993), other logic 12.734 mW (37,632); leakage
 With ``build`` pointing at REL11's results and ``signoff/pending`` empty,
 ``signoff run signoff/tieq.toml --record`` and ``signoff run
 signoff/tieq_eco.toml --record`` (each with its own ``--out``) wrote
-``runs/signoff.csv``; the ``--release`` runs followed. Their verdict lines
-are in section 6.
+``runs/signoff.csv`` and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tieq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``--release`` runs of both were started after that; their results are
+not recorded here.
 
 5 Footprint against release 1.0
 ===============================
