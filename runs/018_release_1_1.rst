@@ -140,8 +140,12 @@ signoff/tieq_eco.toml --record`` (each with its own ``--out``) wrote
    SIGNOFF PASS tieq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS tieq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The ``--release`` runs of both were started after that; their results are
-not recorded here.
+The ``--release`` runs of both followed, each with its own ``--out``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tieq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 5 Footprint against release 1.0
 ===============================

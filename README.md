@@ -22,7 +22,7 @@ review findings with the tests that cover them are in
 ## Status
 
 Release 1.1 is signed off: `SIGNOFF PASS tieq` and `SIGNOFF PASS tieq_eco`
-in the `--record` runs on the results of the release run
+in the `--record` and `--release` runs on the results of the release run
 REL11 (`make signoff CORES=12` on a clean clone of commit 583735e), whose
 flow inputs are those of this release's commit. It draws 103.4 mW at TT on
 the workload against 137.6 mW in release 1.0, at the same footprint,
@@ -33,8 +33,7 @@ One gap stands in the release's record: the clean-checkout `make signoff`
 ran on commit 583735e, whose only sign-off failures were two pending rows
 that that commit still carried (G4b's hold miss, under which nothing failed
 any more, and the record of 1.0's power). The rows were removed and the
-`--record` runs passed on that run's results; the `--release` runs have no
-recorded result, and `make signoff`
+`--record` and `--release` runs passed on that run's results; `make signoff`
 was not run again from a clean checkout after the removal.
 
 ## Release 1.1
