@@ -17,18 +17,19 @@ Section 10 lists the views and how each was made. Ports, ring frames and
 registers are specified in ``doc/interface.rst``, and the function in
 ``doc/specification.rst``.
 
-The frozen design is signed off (``SIGNOFF PASS`` for ``signoff/tieq.toml``
-in the release run of runs/015). Section 9 lists what stays open.
+Release 1.1 is signed off (``SIGNOFF PASS`` for ``signoff/tieq.toml`` and
+``signoff/tieq_eco.toml`` in the release run REL11C of runs/018). Section 9
+lists what stays open.
 
-Figures marked "release run" were measured on the frozen database of the
-release run, a clean ``make signoff`` whose closure database is identical to
-that of run RR1e (runs/015); those marked "run R5c" on R5c itself, where the
-closure stages changed nothing that they rest on (outline, pins, grid, scan
-order), and those marked "run E8" on the routed database of the earlier run
-E8 and not yet measured again, with parasitics extracted as in section 10.
-The views of this hand-off come from the release run (flow variant
-``closure``, run RR1e's database) and its kit-update ECO (flow variant
-``eco``, run K9's database).
+Figures marked "release run" were measured on the databases of REL11C, a
+``make signoff CORES=12`` on a clean clone of commit 218b53a, whose flow
+inputs are this release's: its
+frozen design (flow variant ``closure``) and its kit-update ECO (flow
+variant ``eco``). The views of this hand-off come from that run. Figures
+marked "run E8" were measured on an earlier routed database and describe the
+outline, which release 1.1 keeps: the footprint
+comparison of runs/018 found the outline, the pins and their order, the
+supply pins and the macro places of 1.1 equal to those of release 1.0.
 
 2 Outline and pins
 ==================
@@ -36,8 +37,8 @@ The views of this hand-off come from the release run (flow variant
 2.1 Outline
 -----------
 
-The block is a 5:1 rectangle of 266.233 by 53.247 um (14,176 um2, runs E8
-and R5c),
+The block is a 5:1 rectangle of 266.233 by 53.247 um (14,176 um2, run E8,
+unchanged in release 1.1),
 within the specification's outline of 14,180 um2. It is placed in orientation
 R0, with its long south edge facing the ADC capture logic. The core is inset
 by 2.7 um on the west and east edges and by 0.54 um on the south and north
@@ -87,8 +88,8 @@ M8     horizontal  1.6 um    5.2 um               x = 2.7 to 263.52 um
 M9     vertical    1.6 um    5.2 um               y = 0.531 to 52.659 um
 =====  ==========  ========  ===================  ============================
 
-``VDD`` and ``VSS`` straps alternate 2.6 um apart on each layer, with 51 M9
-and 10 M8 straps for each rail (run E8). Below them the grid has M7 straps at
+``VDD`` and ``VSS`` straps alternate 2.6 um apart on each layer, with 50 M9
+and 10 M8 straps for each rail (abstract of the release run). Below them the grid has M7 straps at
 10.8 um, M5 and M6 straps at 5.4 um, and M1 and M2 rails on every cell row.
 The macros connect through their M4 rails to M5 straps over them
 (``flow/pdn.tcl``).
@@ -118,8 +119,9 @@ The specification limits the block's static drop to 3% of the supply per
 rail, counted from the bump pads on its M9 straps to the cells. The drop of
 the package, the bumps and any chip-level grid above the block adds to it, so
 the chip's own budget must leave the block its 3% on each rail. The block
-keeps within its share: the release run gave 1.88% on ``VDD`` and 2.32% on ``VSS`` at
-137.6 mW, of which 115.4 mW are macros. The macro power is the kit macros' typical
+keeps within its share: the release run gave 1.34% on ``VDD`` and 1.64% on
+``VSS`` at 103.4 mW (TT, bench workload), of which 82.3 mW are macros. The
+macro power is the kit macros' typical
 Liberty power plus the specification's 3 mW for each 32 x 46 macro and 6 mW for
 each other macro, so the drop is an estimate.
 
@@ -153,17 +155,22 @@ clock port (release run, ps, latest rise, extracted parasitics).
 ============  ======  ============  =====  =======  =====  =======
 Clock         Corner  Sinks         Count  Minimum  Mean   Maximum
 ============  ======  ============  =====  =======  =====  =======
-``clk``       SS      registers     3,362  309.8    335.7  361.6
-``clk``       SS      macro pins    23     273.1    324.5  349.6
-``clk``       FF      registers     3,362  169.9    206.3  226.2
-``clk``       FF      macro pins    23     148.6    190.1  209.6
-``ring_clk``  SS      registers     261    197.7    218.4  231.8
-``ring_clk``  FF      registers     261    108.8    122.6  130.8
+``clk``       SS      registers     3,362  347.7    365.1  391.9
+``clk``       SS      macro pins    23     329.5    376.7  431.3
+``clk``       FF      registers     3,362  208.6    225.0  248.6
+``clk``       FF      macro pins    23     199.9    224.4  257.8
+``ring_clk``  SS      registers     261    201.8    219.7  232.6
+``ring_clk``  FF      registers     261    112.4    124.9  133.2
 ============  ======  ============  =====  =======  =====  =======
 
-The macro clock pins are balanced onto the register tree and arrive on
-average 11.2 ps (SS) and 16.2 ps (FF) ahead of the register mean
-(specification, section 6.8).
+Fourteen of the 23 macro clock pins sit behind the clock gates of their
+ports (``doc/specification.rst``, section 4.6). The macro clock pins are
+balanced onto the register tree, and on average they arrive 11.6 ps after the
+register mean at SS and 0.6 ps ahead of it at FF. The specification
+(section 6.8) plans them at or ahead of the register mean, so the SS figure
+is a missed aim (section 9). The register skew is 44.2 ps at SS and 40.0 ps
+at FF.
+
 The models state the insertion without a driver as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on each clock pin, which a chip clock tree can
 balance against. Their rising values are listed below (release run, ps, printed
@@ -172,8 +179,8 @@ by ``scripts/report_views_tables.py`` from ``build/views/closure``).
 ============  ==============  ==============  ==============
 Clock         SS              TT              FF
 ============  ==============  ==============  ==============
-``clk``       220.0 to 310.2  160.4 to 241.5  125.8 to 202.2
-``ring_clk``  120.3 to 159.5  93.8 to 123.0   78.3 to 101.8
+``clk``       244.3 to 309.9  193.0 to 248.3  162.7 to 213.2
+``ring_clk``  124.6 to 164.0  97.6 to 127.2   82.2 to 105.7
 ============  ==============  ==============  ==============
 
 5 Port timing
@@ -222,22 +229,24 @@ group (release run, ps, printed by ``scripts/report_views_tables.py`` from
 ================  ========  ===============  =====  =====
 Ports             Clock     Arc              SS     FF
 ================  ========  ===============  =====  =====
-``adc_*``         clk       setup            50.9   -30.8
-``adc_*``         clk       hold             184.4  127.7
-``err_*`` inputs  clk       setup            -49.7  -69.0
-``err_*`` inputs  clk       hold             172.7  133.5
-``ring_in_*``     ring_clk  setup            26.3   -10.6
-``ring_in_*``     ring_clk  hold             45.6   46.7
-``eq_*``          clk       clock to output  580.3  315.1
-``err_ready``     clk       clock to output  545.2  304.8
-``ring_out_*``    ring_clk  clock to output  347.3  190.7
+``adc_*``         clk       setup            2.3    -62.2
+``adc_*``         clk       hold             166.7  135.7
+``err_*`` inputs  clk       setup            -52.8  -75.5
+``err_*`` inputs  clk       hold             176.2  143.1
+``ring_in_*``     ring_clk  setup            33.9   -8.1
+``ring_in_*``     ring_clk  hold             59.5   50.3
+``eq_*``          clk       clock to output  543.1  315.4
+``err_ready``     clk       clock to output  531.3  304.0
+``ring_out_*``    ring_clk  clock to output  382.0  198.7
 ================  ========  ===============  =====  =====
 
 The models were written without a driving cell at any input, so their setup
 and hold constraints leave the driver's delay to the top. Every scan input
 meets a BUFx4 before its first flop (release run: no port meets logic
 without a buffer). ``test_mode`` meets a ``BUFx4f`` beside its pin and three
-repeaters on its way to its three gates, 164 um into the core.
+``BUFx4f`` repeaters on its way to its three gates, the last of them 129 um
+west of the pin; ``scan_en`` feeds its 3,657 loads (flops and clock gates)
+through a tree of 85 buffers (release run).
 
 6 Resets
 ========
@@ -289,7 +298,7 @@ The kit's scan flop has only an inverted output, so a bit is inverted at every
 flop that it passes. The chains are stitched after placement, so their order
 is that of the chain file delivered with the views (``scan_chains.txt``). Each
 of its lines gives the chain, its clock, its length and the flops from
-``scan_in`` to ``scan_out``. In run R5c the
+``scan_in`` to ``scan_out``. In the release run the
 30 ``clk`` chains hold 112 or 113 flops (3,362 in all) and the two ``ring_clk``
 chains 130 and 131, against the specification's limit of 250. Clock gates are
 open while ``scan_en`` is high.
@@ -305,13 +314,21 @@ The block's models include the macro arcs with that derate.
 9 Open items
 ============
 
-``signoff/pending`` holds no row for the frozen design or the ECO. Two aims
-of the frozen design are missed, and neither is a limit of the
-specification: setup slack at SS is +18.0 ps against an aim of 25 ps (the
-kit-update ECO keeps +13.8 ps), and 30.24% of the cells are SLVT against a
-target of 29% (the limit is 32%). The smaller setup margin leaves less room
-for a later change of kit or corner; it does not change the port budgets of
-section 5.
+``signoff/pending`` holds no row for the frozen design or the ECO. Four aims
+of release 1.1 are missed, and none is a limit of the specification
+(release run; causes in runs/018, section 6):
+
+- Hold at FF is +3.3 ps in scan shift, at ``rst_n`` to the first
+  stage of the core reset synchronizer, against an aim of +10 ps (func mode
+  +11.1 ps).
+- The macro clock pins arrive after the register mean (section 4.2), not at
+  or ahead of it as the clock plan aims.
+- Register skew at SS is 44.2 ps against an aim of 40 ps.
+- The block holds 1,993 hold buffers against an aim of 600.
+
+Setup slack at SS is +23.7 ps (aim +18.0 ps), and +15.0 ps after the
+kit-update ECO (aim +13.8 ps). 5.57% of the cells are SLVT (aim 25%, limit
+32%).
 
 10 Views
 ========
@@ -320,9 +337,9 @@ section 5.
 ``build/views/closure``, and ``VIEW_VARIANT=eco`` those of the kit-update ECO
 into ``build/views/eco``. Each runs from the variant's routed database, with
 the flow's settings (``flow/views.mk``). The views of this hand-off come from
-the release run (``make signoff CORES=12`` on a clean clone, runs/015): its
-``closure`` variant, whose database is that of run RR1e, and its ``eco``
-variant, whose database is that of run K9. They are listed below.
+the release run REL11C (``make signoff CORES=12`` on a clean clone of commit
+218b53a, runs/018): its ``closure`` and ``eco`` variants. They are
+listed below.
 
 =========================  ================================================
 File                       Content and how it was made
