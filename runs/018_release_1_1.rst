@@ -2,14 +2,15 @@
 .. 018_release_1_1.rst   hold repair after the leaf split, release run 1.1
 .. ==========================================================================
 
-==============================================
+===============================================
 Run 018: Hold After the Leaf Split, Release 1.1
-==============================================
+===============================================
 
 This record covers the last change of the route-repair stage, the release
 run of 1.1 (run REL11) from a clean clone of commit 583735e, its sign-off
 and that of the kit-update ECO, the footprint comparison with release 1.0,
-and the aims of 1.1 that were missed.
+the aims of 1.1 that were missed, and the release run REL11C from a clean
+clone of commit 218b53a, which carries no pending row.
 
 1 Hold repair after the clock-leaf split
 ========================================
@@ -81,9 +82,8 @@ were written and checked.
 
 Both pending rows were then removed, and ``signoff run`` with ``--record``
 and then with ``--release`` ran for each configuration on the release run's
-results (section 4). ``make signoff`` was not run again from a clean
-checkout of the commit that removes the rows; the flow's inputs are the same
-as at 583735e, so its stages are those of REL11.
+results (section 4). ``make signoff`` then ran again from a clean clone of
+the commit that removes the rows (run REL11C, section 7).
 
 3 Figures
 =========
@@ -198,3 +198,51 @@ listed and not compared.
   tried fix with the start wires kept.
 - The setup aims are met: +23.7 ps frozen (aim +18.0) and +15.0 ps after the
   ECO (aim +13.8). SLVT is 5.57% (aim 25%).
+
+7 Release run REL11C
+====================
+
+``make signoff CORES=12`` on a clean clone of commit 218b53a (the commit
+after the pending rows were removed), with an empty home folder, ran from
+18:05 to 21:43 UTC on 2026-12-22 and exited with status 0. Its placement
+database has the MD5 of REL11's (bfbf0880...), and the closure stage logged
+the same lines as REL11's (section 2): 11,060 SLVT cells recovered to LVT,
+7 clock leaves split, FF hold -19.6 ps after the split and +10.6 ps after
+repair, 44,145 nets rerouted. Its own sign-off runs gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tieq_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``make final-checks`` and ``make eco-checks`` passed (scan shift of 32
+chains and 3,623 flops, SLVT 5.57%, register skew 44.2 ps and 46.5 ps,
+0 banned instances), the kit-update ECO opened no edit round, and the views
+of both variants were written and read back (241 pins, 371 arc sets per
+corner, netlist of 43,982 instances). The figures equal REL11's: power
+103.41 mW (ECO 103.69), setup +23.7 ps (ECO +15.0), hold +3.3 ps (ECO
++4.7), IR drop 1.34% on ``VDD`` and 1.64% on ``VSS``, 43,970 cells of
+5,747.2 um2.
+
+With ``build`` pointing at REL11C's results, ``signoff run`` with
+``--record`` and then with ``--release`` ran for each configuration, each
+with its own ``--out``. The record runs left ``runs/signoff.csv`` unchanged,
+since every figure equals REL11's:
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tieq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``--release`` runs gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS tieq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tieq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures of ``doc/integration.rst`` come from REL11C's databases and
+views: ``scripts/report_clock_tree.tcl`` at SS and FF on the closure
+database with its flow SPEF, ``scripts/report_views_tables.py`` on
+``build/views/closure``, the chain file, and the abstract's strap count
+(50 M9 and 10 M8 straps a rail, where the notes had said 51 M9 from run E8).

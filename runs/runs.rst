@@ -26,51 +26,53 @@ clock arrivals at SS from ``scripts/report_clock_tree.tcl`` or the balancing
 step, with placement parasitics up to the tree and extracted ones at
 sign-off. SLVT is the share of standard cells.
 
-===== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
-Run   Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow     DRC  Cell area um2  Hold bufs  Skew (ps)  SLVT
-===== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
-P1    placement       -134.5    -2,953    n/a        n/a          n/a  n/a            n/a        n/a        n/a
-P2    placement       -66.4     -6,031    n/a        n/a          n/a  n/a            n/a        n/a        n/a
-P3    placement       -16.3     -48       n/a        n/a          n/a  n/a            n/a        n/a        n/a
-P4    placement       +3.3      0         n/a        n/a          n/a  n/a            n/a        n/a        n/a
-P5    placement       -131.5    -17,806   n/a        n/a          n/a  n/a            n/a        n/a        0%
-P6    placement       -34.7     -191.7    -1.5       1.45% tiles  n/a  5,157 (synth)  n/a        n/a        35.0%
-R1    clock tree      +0.7      0         +15.0      n/a          n/a  7,531          5,183      76.9       n/a
-R1    global route    -7.3      -11.3     +15.0      0            n/a  n/a            n/a        n/a        n/a
-R2    detailed route  stopped   n/a       n/a        0 (global)   n/a  n/a            n/a        n/a        n/a
-R3    placement       -3.2      -3.2      -1.5       n/a          n/a  7,341          n/a        n/a        35.1%
-R3    clock tree      +24       0         +15.0      n/a          n/a  n/a            7,014      183.7      28.7%
-R4    clock tree      +17       0         +15.0      n/a          n/a  n/a            5,805      77.7       29.2%
-R4    global route    -1.9      -1.9      +15.0      0            n/a  7,926          +111       n/a        n/a
-T1    clock tree      +17       0         +15.0      n/a          n/a  n/a            4,466      98.3       31.5%
-R4    detailed route  -46.4     -260.7    n/a        0 (global)   0    n/a            n/a        n/a        29.6%
-R4    sign-off        -41.2     n/a       +8.2       n/a          0    5,874          n/a        88.6       29.6%
-E8    sign-off        -6.5      -6.5      n/a        n/a          n/a  n/a            n/a        93.8       29.8%
-R5a   clock tree      +20.1     0         +15.0      n/a          n/a  n/a            1,586      27.8       n/a
-R5b   placement       -1.1      -3.1      +10.2      n/a          n/a  n/a            n/a        n/a        32.7%
-R5b   clock tree      +10.3     0         +15.0      n/a          n/a  n/a            1,541      24.9       n/a
-R5b   global route    -71.0     -406.8    +15.0      0            n/a  n/a            +43        n/a        31.5%
-R5c   clock tree      +10.3     0         +15.0      n/a          n/a  n/a            1,541      25.2       30.0%
-R5c   global route    +20.1     0         +15.1      0            n/a  n/a            +97        n/a        30.3%
-R5c   detailed route  +21.7     0         +9.9       0 (global)   0    n/a            n/a        n/a        30.3%
-R5c   sign-off        +21.7     0         +11.0      n/a          0    5,696          n/a        76.7       30.3%
-K6    ECO sign-off    +5.4      0         +11.1      n/a          0    5,696          0          82.6       30.3%
-RR1d  detailed route  +23.4     0         +7.6       0 (global)   0    n/a            0          n/a        30.2%
-RR1d  sign-off        +23.4     0         +10.5      n/a          0    5,698          n/a        52.5       30.2%
-K8    ECO sign-off    +11.2     0         +12.0      n/a          0    5,698          0          56.6       30.2%
-RR1e  detailed route  +18.0     0         +8.5       0 (global)   0    n/a            0          n/a        30.2%
-RR1e  sign-off        +18.0     0         +10.3      n/a          0    5,699          n/a        51.8       30.2%
-K9    ECO sign-off    +13.8     0         +11.2      n/a          0    5,699          0          56.0       30.3%
-G1    clock tree      +7.7      0         +14.2      n/a          n/a  n/a            1,837      27.4       n/a
-G3    clock tree      stopped   n/a       n/a        n/a          n/a  n/a            n/a        44.1       n/a
-G4    clock tree      +8.6      0         +14.2      n/a          n/a  n/a            1,895      27.4       n/a
-G4    global route    +20.1     0         +15.0      0            n/a  n/a            +42        n/a        n/a
-G4    detailed route  +16.9     0         +10.7      0 (global)   0    n/a            n/a        63.3       n/a
-G4    sign-off        +13.9     0         +5.0       n/a          0    5,745          n/a        43.3       5.6%
-G4b   sign-off        +20.1     0         -10.7      n/a          0    5,746          n/a        n/a        5.6%
-REL11 sign-off        +23.7     0         +3.3       n/a          0    5,747          1,993      44.2       5.6%
-REL11 ECO sign-off    +15.0     0         +4.7       n/a          0    5,747          0          46.5       5.6%
-===== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
+====== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
+Run    Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow     DRC  Cell area um2  Hold bufs  Skew (ps)  SLVT
+====== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
+P1     placement       -134.5    -2,953    n/a        n/a          n/a  n/a            n/a        n/a        n/a
+P2     placement       -66.4     -6,031    n/a        n/a          n/a  n/a            n/a        n/a        n/a
+P3     placement       -16.3     -48       n/a        n/a          n/a  n/a            n/a        n/a        n/a
+P4     placement       +3.3      0         n/a        n/a          n/a  n/a            n/a        n/a        n/a
+P5     placement       -131.5    -17,806   n/a        n/a          n/a  n/a            n/a        n/a        0%
+P6     placement       -34.7     -191.7    -1.5       1.45% tiles  n/a  5,157 (synth)  n/a        n/a        35.0%
+R1     clock tree      +0.7      0         +15.0      n/a          n/a  7,531          5,183      76.9       n/a
+R1     global route    -7.3      -11.3     +15.0      0            n/a  n/a            n/a        n/a        n/a
+R2     detailed route  stopped   n/a       n/a        0 (global)   n/a  n/a            n/a        n/a        n/a
+R3     placement       -3.2      -3.2      -1.5       n/a          n/a  7,341          n/a        n/a        35.1%
+R3     clock tree      +24       0         +15.0      n/a          n/a  n/a            7,014      183.7      28.7%
+R4     clock tree      +17       0         +15.0      n/a          n/a  n/a            5,805      77.7       29.2%
+R4     global route    -1.9      -1.9      +15.0      0            n/a  7,926          +111       n/a        n/a
+T1     clock tree      +17       0         +15.0      n/a          n/a  n/a            4,466      98.3       31.5%
+R4     detailed route  -46.4     -260.7    n/a        0 (global)   0    n/a            n/a        n/a        29.6%
+R4     sign-off        -41.2     n/a       +8.2       n/a          0    5,874          n/a        88.6       29.6%
+E8     sign-off        -6.5      -6.5      n/a        n/a          n/a  n/a            n/a        93.8       29.8%
+R5a    clock tree      +20.1     0         +15.0      n/a          n/a  n/a            1,586      27.8       n/a
+R5b    placement       -1.1      -3.1      +10.2      n/a          n/a  n/a            n/a        n/a        32.7%
+R5b    clock tree      +10.3     0         +15.0      n/a          n/a  n/a            1,541      24.9       n/a
+R5b    global route    -71.0     -406.8    +15.0      0            n/a  n/a            +43        n/a        31.5%
+R5c    clock tree      +10.3     0         +15.0      n/a          n/a  n/a            1,541      25.2       30.0%
+R5c    global route    +20.1     0         +15.1      0            n/a  n/a            +97        n/a        30.3%
+R5c    detailed route  +21.7     0         +9.9       0 (global)   0    n/a            n/a        n/a        30.3%
+R5c    sign-off        +21.7     0         +11.0      n/a          0    5,696          n/a        76.7       30.3%
+K6     ECO sign-off    +5.4      0         +11.1      n/a          0    5,696          0          82.6       30.3%
+RR1d   detailed route  +23.4     0         +7.6       0 (global)   0    n/a            0          n/a        30.2%
+RR1d   sign-off        +23.4     0         +10.5      n/a          0    5,698          n/a        52.5       30.2%
+K8     ECO sign-off    +11.2     0         +12.0      n/a          0    5,698          0          56.6       30.2%
+RR1e   detailed route  +18.0     0         +8.5       0 (global)   0    n/a            0          n/a        30.2%
+RR1e   sign-off        +18.0     0         +10.3      n/a          0    5,699          n/a        51.8       30.2%
+K9     ECO sign-off    +13.8     0         +11.2      n/a          0    5,699          0          56.0       30.3%
+G1     clock tree      +7.7      0         +14.2      n/a          n/a  n/a            1,837      27.4       n/a
+G3     clock tree      stopped   n/a       n/a        n/a          n/a  n/a            n/a        44.1       n/a
+G4     clock tree      +8.6      0         +14.2      n/a          n/a  n/a            1,895      27.4       n/a
+G4     global route    +20.1     0         +15.0      0            n/a  n/a            +42        n/a        n/a
+G4     detailed route  +16.9     0         +10.7      0 (global)   0    n/a            n/a        63.3       n/a
+G4     sign-off        +13.9     0         +5.0       n/a          0    5,745          n/a        43.3       5.6%
+G4b    sign-off        +20.1     0         -10.7      n/a          0    5,746          n/a        n/a        5.6%
+REL11  sign-off        +23.7     0         +3.3       n/a          0    5,747          1,993      44.2       5.6%
+REL11  ECO sign-off    +15.0     0         +4.7       n/a          0    5,747          0          46.5       5.6%
+REL11C sign-off        +23.7     0         +3.3       n/a          0    5,747          1,993      44.2       5.6%
+REL11C ECO sign-off    +15.0     0         +4.7       n/a          0    5,747          0          46.5       5.6%
+====== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
 
 "n/a" marks a figure that was not recorded before the run's working folder was
 reused.
@@ -118,7 +120,8 @@ reused.
   coloured by unit.
 * ``018_release_1_1.rst``: hold repair after the clock-leaf split, the
   release run REL11 of 1.1 with its sign-offs and ECO, the footprint
-  comparison with release 1.0, and the aims missed.
+  comparison with release 1.0, the aims missed, and the release run REL11C
+  of commit 218b53a with its record and release runs.
 * ``018_footprint_1_0_vs_1_1.txt``: output of ``scripts/compare_footprint.py``
   for release 1.0 against release 1.1.
 * ``layout_1_1.png``: routed closure database of run REL11, release 1.1

@@ -21,20 +21,16 @@ review findings with the tests that cover them are in
 
 ## Status
 
-Release 1.1 is signed off: `SIGNOFF PASS tieq` and `SIGNOFF PASS tieq_eco`
-in the `--record` and `--release` runs on the results of the release run
-REL11 (`make signoff CORES=12` on a clean clone of commit 583735e), whose
-flow inputs are those of this release's commit. It draws 103.4 mW at TT on
-the workload against 137.6 mW in release 1.0, at the same footprint,
-function and limits ([runs/018](runs/018_release_1_1.rst)). Release 1.0
-stays buildable: commit b64b4df rebuilds it with one `make signoff`.
-
-One gap stands in the release's record: the clean-checkout `make signoff`
-ran on commit 583735e, whose only sign-off failures were two pending rows
-that that commit still carried (G4b's hold miss, under which nothing failed
-any more, and the record of 1.0's power). The rows were removed and the
-`--record` and `--release` runs passed on that run's results; `make signoff`
-was not run again from a clean checkout after the removal.
+Release 1.1 is signed off at commit 218b53a: one `make signoff CORES=12`
+on a clean clone of it (run REL11C) gives `SIGNOFF PASS tieq` and
+`SIGNOFF PASS tieq_eco` with every own check passing, and the `--record`
+and `--release` runs of each on REL11C's results pass too. Later commits
+change only records and documents. It draws 103.4 mW at TT on the workload
+against 137.6 mW in release 1.0, at the same footprint, function and limits
+([runs/018](runs/018_release_1_1.rst)). REL11C repeats the figures of REL11,
+the first clean-clone run of the same flow inputs (commit 583735e), which
+the tables below name. Release 1.0 stays buildable: commit b64b4df rebuilds
+it with one `make signoff`.
 
 ## Release 1.1
 
