@@ -294,3 +294,7 @@ skew fell by 8.5 ps.
 - A registered read enable for the history and FIFO gates (design review,
   section 6, R2), and an earlier tap for the late bank macros.
 - The trunk RC of G2 on an extracted database.
+
+The first two items were done later and are recorded in runs/018 (hold
+repair after the split, release runs REL11 and REL11C, footprint
+comparison); the last two were not.
