@@ -257,13 +257,16 @@ each passes through a three-stage synchronizer on assertion and release.
 ==============  ========  ===================================================
 Port            Domain    Use
 ==============  ========  ===================================================
-``rst_n``       clk       Held low for at least 4 ``clk`` cycles. The core
-                          leaves reset 3 edges after release, or 4 if the
-                          first stage resolves late, and then initializes
-                          its taps for up to 140 cycles.
-``ring_rst_n``  ring_clk  Held low for at least 4 ``ring_clk`` cycles. The
-                          ring leaves reset 3 or 4 edges after release.
+``rst_n``       clk       Held low for at least 4 ``clk`` cycles. Once out
+                          of reset the core initializes its taps for up to
+                          140 cycles.
+``ring_rst_n``  ring_clk  Held low for at least 4 ``ring_clk`` cycles.
 ==============  ========  ===================================================
+
+The edges on which each domain enters and leaves reset are counted in
+``doc/specification.rst``, section 6.2. Each reset acts only on edges of its
+domain's clock, and each domain reads the other's state, so both clocks must
+run while both resets are held low at power-up.
 
 Each reset is timed to its synchronizer's first stage within one period of
 its domain's clock, with no hold check. What each does alone is given in
@@ -313,6 +316,28 @@ The block's models include the macro arcs with that derate.
 
 9 Open items
 ============
+
+Tap reads during adaptation delay update starts. A read that has waited 32
+cycles for a free master-tap edge delays the next update start by one cycle
+(specification, section 5.5), and at the decision latency of 1,000 samples an
+error can wait at most 8 cycles before its history check fails (section 5.2).
+Errors at the full rate (one every 4 cycles) never make up that delay. The
+figures below were measured in a simulation of release 1.1's RTL outside the
+testbench (30 trials at the full rate, 18 at 265 M/s), with ADC words on every
+cycle and one tap command every 20 ring cycles at 100 MHz, which is one tap
+read every 212.8 core cycles.
+
+=====================  =======================  ============================
+Error rate             First error dropped      Updates per 1,000 cycles
+=====================  =======================  ============================
+Full, 1 in 4 cycles    after the 9th read       248.5
+265 M/s                after the 16th to 18th   248.6
+                       read
+=====================  =======================  ============================
+
+Both update rates are below the specification's 249.4 per 1,000 cycles, so a
+chip that reads taps back while it adapts must space the reads or accept the
+drops.
 
 ``signoff/pending`` holds no row for the frozen design or the ECO. Four aims
 of release 1.1 are missed, and none is a limit of the specification

@@ -163,9 +163,12 @@ Addr     Name            Access  Reset       Description
 =======  ==============  ======  ==========  =================================================
 
 The counters wrap at 16 bits. ``ACCEPTED`` to ``DISCARDED`` count in the core and are
-cleared by a core reset. The ring reads copies that the settings exchange renews
-within about 50 ns (specification, section 6.6), and ring reset clears the copies
-until the next exchange. ``REFUSED`` counts in the ring domain and is cleared by a
+cleared by a core reset. The ring reads copies that the settings exchange takes
+in the core (specification, section 6.6). Outside a reset of either domain and
+the 120 ns after it, a copy read over the ring was taken in the core at most
+70 ns before the executing edge. A ring reset clears the copies and
+``CORE_READY``, which stay cleared until at most 120 ns after ``ring_rst_n``
+rises. ``REFUSED`` counts in the ring domain and is cleared by a
 ring reset. ``STATUS.FROZEN``, ``ALIGNED`` and ``FILLED`` are copies of the core's
 state taken the same way. ``CORE_READY`` is the synchronized core ready level.
 
@@ -178,14 +181,15 @@ A tap access is started by writing ``TAP_CMD``.
   copied into the request, so both registers may be rewritten during the access.
   ``BUSY`` is set and ``DONE`` and ``ERROR`` are cleared.
 * When the access completes, ``BUSY`` clears and ``DONE`` sets. A read also loads
-  ``TAP_DATA`` with the master tap.
+  ``TAP_DATA`` with the master tap. ``BUSY`` clears within 15 ring cycles of the
+  edge that executes the command.
 * The access ends with ``DONE`` and ``ERROR`` set, and ``REFUSED`` counts one, when
   core ready is low at the command, when core ready falls during the access, or
   when the core refuses a write because adaptation is not frozen or the engine
-  is not idle.
-* A command of 1 or 2 written while ``BUSY`` is ignored and counted in
-  ``REFUSED``. A value other than 1 or 2 starts nothing, changes no status bit
-  and is not counted.
+  is not idle. A read that ends with ``ERROR`` leaves ``TAP_DATA`` unchanged.
+* ``TAP_CMD`` compares the whole written value: only 0x0001 and 0x0002 start an
+  access. Either written while ``BUSY`` is ignored and counted in ``REFUSED``.
+  Any other value starts nothing, changes no status bit and is not counted.
 
 4 Requests that meet
 ====================
@@ -218,6 +222,9 @@ the same lane phase                 pointer flips on the same edge; the filter r
                                     after it.
 History write and update read of    Cannot meet: the history check drops the error.
 the same address
+``TAP_DATA`` written while a tap    The read's result replaces it when the read
+read is ``BUSY``                    completes without ``ERROR``. A write executed
+                                    on that edge is kept instead.
 Core reset during a tap access      The access ends with ``ERROR``. A write that the
                                     core had already taken is overwritten by tap
                                     initialization.
@@ -244,8 +251,9 @@ Reset               Effect
                     ``err_ready`` stay low until it ends, and ``eq_valid`` until
                     the first ``adc_sync`` word after it has reached the output.
                     Core ready falls, so the ring refuses tap accesses and ends
-                    one outstanding with ``ERROR``. The ring keeps running and
-                    delivers its settings again when the exchange resumes.
+                    one outstanding with ``ERROR``. The ring keeps running, and
+                    its settings reach the core before initialization ends
+                    (specification, section 6.3).
 ``ring_rst_n``      ``ring_out_valid`` low from the second stage, ring logic reset
 alone               from the third. Ring registers return to reset values, so
                     adaptation freezes once the setting reaches the core. Input

@@ -193,9 +193,8 @@ edge in OpenSTA, which would leave the bank's read paths untimed in the flow.
 The single-port master-tap macro keeps its free clock: it is enabled on 72% of
 the workload's cycles, and on every cycle at the full update rate. The enable of each
 gate is a timed path, checked by the ICG's setup and hold arcs at every corner.
-In the clock tree each gate stands beside its macro's clock buffer and is
-sized to ``ICGx8DC``, because an ``ICGx1`` driving a 25 fF macro pin has about
-170 ps of slew at TT (section 6.8).
+An ``ICGx1`` driving a 25 fF macro pin has about 170 ps of slew at TT, so the
+clock tree places and sizes each gate (section 6.8).
 
 5 Adaptation
 ============
@@ -286,8 +285,10 @@ size ``k``, each master tap of phase ``p`` is updated as
    m'[p][t] = sat16(m[p][t] + d[t])
    b'[p][t] = sat11((m'[p][t] + 16) >> 5)
 
-``e * x`` is a 22-bit signed product. A master tap of +32,767 rounds to +1,024 and
-saturates to +1,023 in the bank, so the tap sign never flips. The updates of one
+``k`` is the step size that the core holds after edge ``S+1`` of the update
+(section 5.5). ``e * x`` is a 22-bit signed product. A master tap of +32,767
+rounds to +1,024 and saturates to +1,023 in the bank, so the tap sign never
+flips. The updates of one
 phase take effect in the order in which their errors were taken.
 
 5.5 Master taps and the update schedule
@@ -392,8 +393,10 @@ The ring addresses one master tap by phase and tap index.
   (no update between its first read and its bank write). It reads both halves of
   the phase, replaces the addressed tap, writes that half back and writes the
   phase's eight rounded taps into the inactive bank set with a pointer flip,
-  through the same write path as an update. A write that is not accepted ends
-  with an error status and changes nothing.
+  through the same write path as an update. Its bank write and pointer flip
+  fall on edge ``S+7`` after its first master read ``S`` (section 5.6), before
+  ``DONE`` is set. A write that is not accepted ends with an error status and
+  changes nothing.
 
 6 Clocks, resets and modes
 ==========================
@@ -423,8 +426,10 @@ reset from stage 3, one edge later. So the port can take no transfer on the edge
 where its logic enters reset, and a metastable first stage has resolved before
 either reader sees it. When ``test_mode`` is high the reset ports drive both
 outputs directly. Each reset must be held low for at least 4 cycles of its
-domain's clock. The domain leaves reset 3 edges (one more if the first stage
-resolves late) after the reset port rises.
+domain's clock. Counting the first edge that samples the port's new level as
+edge 1, after assertion ``err_ready`` and ``ring_out_valid`` clear on edge 3 and
+the logic is reset from edge 4. After release the logic is last reset on edge 3
+and runs from edge 4. Each is one edge later if the first stage resolves late.
 
 6.3 Core reset alone
 --------------------
@@ -432,7 +437,8 @@ resolves late) after the reset port rises.
 A core reset empties the FIFO, clears the counters, the set pointers, the history
 fill state and the alignment, and then runs tap initialization (section 5.8).
 The core's copies of the ring settings return to their reset values (frozen,
-``k = 8``) until the ring delivers its registers again. The "core ready" level,
+``k = 8``). The ring keeps running, and its settings reach the core within 50 ns
+of the core leaving reset, before initialization ends. The "core ready" level,
 high when the core is out of reset and initialization has ended, falls at once
 and stays low for at least 128 core cycles. A tap access that the ring node has
 outstanding when it sees core ready low ends with an error status (section 6.6).
@@ -469,8 +475,8 @@ Two handshakes and one level cross between the domains.
   settings, captures its counters and status into a holding register and toggles
   an acknowledge. The ring side, on seeing that toggle, takes the holding register
   into its own status copies and toggles the request again. The exchange runs
-  continuously, so settings reach the core and status reaches the ring within
-  about 50 ns.
+  continuously. Outside a core reset, settings reach the core within 50 ns of
+  the edge that executes the ``CONTROL`` write.
 * Tap access. A four-phase handshake. The ring side holds the command, phase, tap
   and data stable and raises a request. The core side takes the request into its
   command register, performs the access, holds the result stable and raises an

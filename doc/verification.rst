@@ -153,7 +153,5 @@ The following weaknesses are known and are not covered by the bench.
   ``scripts/check_scan_shift.sh`` on the stitched netlist.
 * ``STEP`` as seen by the core has no readback, so a change of ``STEP`` alone
   cannot be confirmed over the ring.
-* With errors at the full rate, continuous tap readback at the fastest ring rate
-  delays one update start every 212 cycles or so, which at D = 250 would exceed
-  the 8-cycle waiting margin after about 16 reads. This is a calculation, not a
-  simulation.
+* Continuous tap readback during adaptation is not run by the bench. Its cost
+  in update starts is given in the integration notes, section 9.
