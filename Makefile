@@ -10,7 +10,7 @@ CORES     ?= 8
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(CORES)
 
-.PHONY: synth floorplan place route final closure early signoff final-checks eco-checks final-floorplan final-scan final-vt final-clock-tree final-clock-tree-case check-floorplan check-floorplan-cases check-scan check-scan-cases check-reset-x check-ram-clock-gate check-ram-clock-gate-case clean-flow
+.PHONY: synth floorplan place route final closure early signoff final-checks eco-checks final-stage-slack final-floorplan final-scan final-vt final-clock-tree final-clock-tree-case check-floorplan check-floorplan-cases check-scan check-scan-cases check-reset-x check-ram-clock-gate check-ram-clock-gate-case clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -126,9 +126,11 @@ signoff: closure
 	status=0; \
 	signoff run signoff/tieq.toml || status=1; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) final-stage-slack CHECK_VARIANT=closure || status=1; \
 	$(MAKE) eco || status=1; \
 	signoff run signoff/tieq_eco.toml || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) final-stage-slack CHECK_VARIANT=eco || status=1; \
 	$(MAKE) views VIEW_VARIANT=closure || status=1; \
 	$(MAKE) views VIEW_VARIANT=eco VIEW_RCX_RULES=$(CURDIR)/build/kit/rcx_patterns.rules || status=1; \
 	exit $$status
@@ -163,6 +165,17 @@ final-clock-tree-case:
 	! PATCH=tests/cases/macro_clock_open.tcl ODB=$(CHECK_RESULTS)/6_final.odb \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/report_clock_tree.tcl > build/cases/clock_tree.log
 	grep -q "unconnected" build/cases/clock_tree.log
+
+# Setup slack of the product-tree stages at SS, from sign-off's extraction,
+# against the 25 ps margin that the frozen design keeps
+STAGE_SIGNOFF = $(if $(filter eco,$(CHECK_VARIANT)),tieq_eco,tieq)
+
+final-stage-slack:
+	mkdir -p build/reports
+	ODB=$(CHECK_RESULTS)/6_final.odb SPEF=build/signoff/$(STAGE_SIGNOFF)/parasitics/SS.spef \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/report_stage_slack.tcl \
+	    > build/reports/stage_slack_$(CHECK_VARIANT).txt
+	grep -E "^(all|MET|MISS|FAIL| +lane)" build/reports/stage_slack_$(CHECK_VARIANT).txt
 
 clean-flow:
 	$(ORFS) clean_all
