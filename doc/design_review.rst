@@ -93,7 +93,8 @@ testbench run (``test=...`` of ``tb/tieq_tb.sv``) or flow run that covers it.
      - medium
      - The frozen design keeps 25 ps of setup slack on the tree stages and at
        most 29% SLVT.
-     - Sign-off timing report and ``scripts/check_vt_share.py`` at freeze,
+     - ``scripts/report_stage_slack.tcl`` on sign-off's SS extraction
+       (``make final-stage-slack``) and ``scripts/check_vt_share.py``,
        recorded in runs/.
 
 2 Second review

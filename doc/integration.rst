@@ -351,9 +351,11 @@ of release 1.1 are missed, and none is a limit of the specification
 - Register skew at SS is 44.2 ps against an aim of 40 ps.
 - The block holds 1,993 hold buffers against an aim of 600.
 
-Setup slack at SS is +23.7 ps (aim +18.0 ps), and +15.0 ps after the
-kit-update ECO (aim +13.8 ps). 5.57% of the cells are SLVT (aim 25%, limit
-32%).
+Setup slack at SS is +23.7 ps, and +15.0 ps after the kit-update ECO. The
+product-tree stages (edges 4 and 5 of the sample path) keep +36.3 ps and
++64.3 ps at SS, which meets the frozen design's aim of 25 ps, and +21.5 ps
+and +51.2 ps after the ECO (run REL11D, ``scripts/report_stage_slack.tcl``).
+5.57% of the cells are SLVT (aim 29%, limit 32%).
 
 10 Views
 ========

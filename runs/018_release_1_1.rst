@@ -196,8 +196,10 @@ listed and not compared.
 - Route repair still routes every signal net again (44,145 nets, 1,175 s on
   12 threads), as the cause of DRT-1231 found in runs/017 section 5 has no
   tried fix with the start wires kept.
-- The setup aims are met: +23.7 ps frozen (aim +18.0) and +15.0 ps after the
-  ECO (aim +13.8). SLVT is 5.57% (aim 25%).
+- The setup margin of the specification, section 9.5, is met: the
+  product-tree stages keep +36.3 ps (edge 4) and +64.3 ps (edge 5) at SS in
+  the frozen design, against 25 ps, and +21.5 ps and +51.2 ps after the ECO
+  (run REL11D, runs/019). SLVT is 5.57% (aim 29%).
 
 7 Release run REL11C
 ====================

@@ -72,6 +72,8 @@ REL11  sign-off        +23.7     0         +3.3       n/a          0    5,747   
 REL11  ECO sign-off    +15.0     0         +4.7       n/a          0    5,747          0          46.5       5.6%
 REL11C sign-off        +23.7     0         +3.3       n/a          0    5,747          1,993      44.2       5.6%
 REL11C ECO sign-off    +15.0     0         +4.7       n/a          0    5,747          0          46.5       5.6%
+REL11D sign-off        +23.7     0         +3.3       n/a          0    5,747          1,993      44.2       5.6%
+REL11D ECO sign-off    +15.0     0         +4.7       n/a          0    5,747          0          46.5       5.6%
 ====== ==============  ========  ========  =========  ===========  ===  =============  =========  =========  =====
 
 "n/a" marks a figure that was not recorded before the run's working folder was
@@ -122,6 +124,9 @@ reused.
   release run REL11 of 1.1 with its sign-offs and ECO, the footprint
   comparison with release 1.0, the aims missed, and the release run REL11C
   of commit 218b53a with its record and release runs.
+* ``019_tree_stage_slack.rst``: setup slack of the product-tree stages at SS
+  in run REL11D, a rebuild of release 1.1's flow inputs, frozen and after the
+  ECO.
 * ``018_footprint_1_0_vs_1_1.txt``: output of ``scripts/compare_footprint.py``
   for release 1.0 against release 1.1.
 * ``layout_1_1.png``: routed closure database of run REL11, release 1.1
