@@ -263,8 +263,8 @@ Port            Domain    Use
 ``ring_rst_n``  ring_clk  Held low for at least 4 ``ring_clk`` cycles.
 ==============  ========  ===================================================
 
-The edges on which each domain enters and leaves reset are counted in
-``doc/specification.rst``, section 6.2. Each reset acts only on edges of its
+The edges on which each domain enters and leaves reset are counted in the
+specification, section 6.2. Each reset acts only on edges of its
 domain's clock, and each domain reads the other's state, so both clocks must
 run while both resets are held low at power-up.
 
