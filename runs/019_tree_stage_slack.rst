@@ -23,10 +23,11 @@ register of a stage is found.
 ============
 
 ``make signoff CORES=12`` ran in the working tree at commit 62879fa, whose
-flow inputs equal those of commit 218b53a, from an empty build folder, from
-06:04 to about 09:40 UTC on 2026-12-23. That recipe did not yet call the
-stage report, which was run by hand with ``make final-stage-slack`` for both
-variants once their sign-offs had ended. The placement database has the MD5
+flow inputs equal those of commit 218b53a, from an empty build folder. It
+ran from 06:04 to 09:37 UTC on 2026-12-23 and exited with status 0, with
+every own check and the views of both variants passing. That recipe did not
+yet call the stage report, which was run by hand with ``make
+final-stage-slack`` for both variants once their sign-offs had ended. The placement database has the MD5
 of REL11's (bfbf0880...), and both sign-offs repeat REL11C's figures:
 
 .. code-block:: text
